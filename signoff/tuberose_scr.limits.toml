@@ -83,7 +83,7 @@ top_supply_layer = "M9"
 
 [[goal]]
 figure = "bench_write_cells_per_cycle"
-min = 32
+min = 64
 
 [[goal]]
 figure = "bench_read_cells_per_cycle"
@@ -96,3 +96,7 @@ max = 20
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 87572.0
