@@ -71,11 +71,18 @@ set zones [list \
 
 # memories: lower left corner and orientation, west to east
 # R0 faces the pins west, MY faces them east
+# Every neighbor-state macro faces the hub, with its own pin channel on that side. Placed back to back
+# in pairs, the outer macro of each pair faced away from the hub logic on its pins.
 set state_y [expr {$band_mid - $state_h / 2}]
 set state_slots {}
-foreach pair_x [list $state_west_x [expr {$state_west_x + $state_pitch}] \
-                  $state_east_x [expr {$state_east_x + $state_pitch}]] {
-  lappend state_slots [list $pair_x $state_y R0] [list [expr {$pair_x + $state_w}] $state_y MY]
+set state_west_gap [expr {($hub_lo - $west_io_hi - $halo - 4 * $state_w) / 4}]
+for {set k 0} {$k < 4} {incr k} {
+  lappend state_slots [list [expr {$west_io_hi + $halo + $k * ($state_w + $state_west_gap)}] $state_y MY]
+}
+set state_east_lo [expr {$state_east_x - $pin_halo}]
+set state_east_gap [expr {($chunk_zone_x - $state_east_lo - $halo - 4 * $state_w) / 4}]
+for {set k 0} {$k < 4} {incr k} {
+  lappend state_slots [list [expr {$state_east_lo + $state_east_gap + $k * ($state_w + $state_east_gap)}] $state_y R0]
 }
 # The stacked pair of chunk buffers stands 1.08 um apart, because the lowest pin of the upper one lay
 # 48 nm above the lower one's obstruction and its wire broke the M4 spacing.
