@@ -30,12 +30,22 @@ if {[llength $tile_gates] != 8} {
 set_cts_config -skip_nets [lmap gate $tile_gates {[[$gate findITerm GCLK] getNet] getName}]
 
 # The other clock gates go to the median of their registers, so that each gated branch stays short. The
-# placer pulls a gate towards its enable logic, up to 80 um from the registers it clocks.
+# placer pulls a gate towards its enable logic, up to 80 um from the registers it clocks. A gate whose
+# registers all stand in one fence joins that fence: left out, it was legalized beyond the fence's edge,
+# and a gate with a 40 um wire to its branch clocked the west input registers 45 ps late.
 set moved 0
+set fenced 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || $gate in $tile_gates} continue
   set net [[$gate findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
+  set regions [lsort -unique [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? [[$iterm getInst] getRegion] : [continue]}
+  }]]
+  if {[llength $regions] == 1 && $regions ne "NULL"} {
+    $regions addInst $gate
+    incr fenced
+  }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -49,7 +59,7 @@ foreach gate [$block getInsts] {
   $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
   incr moved
 }
-utl::info FLW 42 "8 tile clock gates at their tiles, $moved clock gates amid their registers"
+utl::info FLW 42 "8 tile clock gates at their tiles, $moved clock gates amid their registers, $fenced of them fenced"
 
 # Every port that switches needs a buffer. Input ports that the placement's port buffering passed by get
 # one here, and every port buffer is then kept from repair, which removed those of rst_n, scan_in[23] and
@@ -81,4 +91,18 @@ foreach bterm [$block getBTerms] {
   incr kept
 }
 utl::info FLW 45 "$buffered input ports buffered, $kept port buffers kept from repair"
+
+# The rst_n buffer stands in the reset fence beside every load of its net, so that net is kept from
+# repair too. Repair put a second buffer on it, 29 ps of the pin's one-period bound, to part the
+# synchronizer from the test bypass.
+set reset_buffer [[[$block findBTerm rst_n] getNet] getITerms]
+set reset_buffer [lmap iterm $reset_buffer {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+if {[llength $reset_buffer] != 1} {
+  utl::error FLW 47 "rst_n drives [llength $reset_buffer] cells, not its port buffer alone"
+}
+foreach iterm [[lindex $reset_buffer 0] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    [$iterm getNet] setDoNotTouch 1
+  }
+}
 detailed_placement

@@ -124,3 +124,10 @@ fence read_in [list $port_strip $rows_lo $west_io_hi $band_mid] [dict get $regis
 fence write_out [list $east_io_x $band_mid $die_w $rows_hi] [dict get $registers wr_out]
 fence read_out [list $east_io_x $rows_lo $die_w $band_mid] [dict get $registers rd_out]
 
+
+# The core reset's synchronizer and its test bypass sit at the band's edge above the center channel,
+# where rst_n enters. Left free, the placer drew them 60 um into the band towards the reset pipeline, and
+# the pin's wire took four repeaters against its one-period bound.
+lassign [lindex $channels 1] center_lo center_hi
+set reset_cells [named {u_reset_ctrl.u_sync.* u_reset_ctrl.u_core_bypass.* u_reset_ctrl.u_ready_bypass.*}]
+fence reset_sync [list $center_lo $rows_lo $center_hi [expr {$rows_lo + 4 * 0.27 * 4}]] $reset_cells
