@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
   REPORTS_DIR=$(CURDIR)/$(TOP)/reports OBJECTS_DIR=$(CURDIR)/$(TOP)/objects \
   TILE_VIEW_DIR=$(CURDIR)/$(TILE_VIEWS)
 
-.PHONY: floorplan-top place-top route-check-top picture-top clean-top
+.PHONY: floorplan-top place-top route-check-top floorplan-check-top picture-top clean-top
 floorplan-top: $(TOP)/checks/2_4_floorplan_pdn $(foreach step,$(filter 2_%,$(TOP_STEPS)),$(TOP_RESULTS)/$(step).def)
 place-top: $(TOP)/checks/3_5_place_dp $(TOP)/reports/place.txt $(TOP)/tuberose_scr_placed.png \
   $(foreach step,$(TOP_STEPS),$(TOP_RESULTS)/$(step).def)
@@ -91,6 +91,11 @@ $(TOP)/reports/route_check_zones.txt: $(call top_hashes,$(TOP_RESULTS)/3_5_place
   flow/tuberose_scr/route_check.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/route_check.tcl RUN_LOG_NAME_STEM=3_6_route_check
 	$(call write_def,$(TOP_RESULTS)/3_6_route_check.odb,$(TOP_RESULTS)/3_6_route_check.def)
+
+# floorplan and scan targets of the placed top
+floorplan-check-top: $(TOP_RESULTS)/3_5_place_dp.def $(TOP_MACRO_LEFS)
+	python3 scripts/check_floorplan.py --def $< --config flow/tuberose_scr/config.mk --stitched \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_*.lef) $(TOP_MACRO_LEFS)
 
 $(TOP)/tuberose_scr_placed.png: $(call top_hashes,$(TOP_RESULTS)/3_5_place_dp.def flow/tuberose_scr/picture.tcl)
 	LAYOUT_DEF=$(TOP_RESULTS)/3_5_place_dp.def PICTURE=$(CURDIR)/$@ CELL_LEF="$(CELL_LEF) $(TOP_MACRO_LEFS)" \
