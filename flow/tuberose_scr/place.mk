@@ -4,3 +4,5 @@
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
+# one repeater a tile column on each broadcast from the hub, before the timing-driven placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/broadcast.tcl

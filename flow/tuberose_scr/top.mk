@@ -55,7 +55,7 @@ $(eval $(call top_step,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.od
 $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb $(TOP_PLACE_SETTINGS)))
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_PLACE_SETTINGS)))
 $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_PLACE_SETTINGS) \
-  flow/scan_stitch.tcl))
+  flow/tuberose_scr/broadcast.tcl flow/scan_stitch.tcl))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP)/checks/3_3_place_gp \
   $(TOP_PLACE_SETTINGS)))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb $(TOP_PLACE_SETTINGS), \
