@@ -12,8 +12,8 @@ export SLOW_LIBERTY FAST_LIBERTY CELL_LEF
 .DEFAULT_GOAL := all
 BUILD = build
 
-.PHONY: all synth-tile global-place-tile place-tile cts-tile global-route-tile route-tile tile picture-tile tile-views \
-  clean-tile FORCE
+.PHONY: all synth-tile global-place-tile place-tile cts-tile global-route-tile route-tile eco-tile tile picture-tile \
+  tile-views clean-tile FORCE
 all: place-tile
 
 # A step reruns when the content of an input changes, not its date: each input has a hash file in the
@@ -38,7 +38,7 @@ TILE_PLACE_SETTINGS = $(TILE_SETTINGS) flow/scr_tile/place.mk
 TILE_CTS_SETTINGS = $(TILE_PLACE_SETTINGS) flow/scr_tile/cts.mk
 TILE_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
-TILE_LATE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
+TILE_LATE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_1_fill 6_final
 $(eval $(call content_hashes,$(TILE_SYNTH)/hash))
 $(eval $(call content_hashes,$(TILE)/hash))
 synth_hashes = $(foreach file,$(1),$(TILE_SYNTH)/hash/$(file).sha)
@@ -55,8 +55,9 @@ place-tile: $(TILE)/checks/3_5_place_dp $(TILE)/reports/place.txt $(TILE)/scr_ti
 cts-tile: $(TILE_RESULTS)/4_1_cts.def
 global-route-tile: $(TILE_RESULTS)/5_1_grt.def
 route-tile: $(TILE_RESULTS)/5_3_fillcell.def
+eco-tile: $(TILE_RESULTS)/5_4_eco.def $(TILE)/reports/5_4_eco.txt
 tile: $(foreach step,$(TILE_LATE_STEPS),$(TILE_RESULTS)/$(step).def) $(TILE_RESULTS)/6_final.gds \
-  $(foreach step,4_1_cts 5_1_grt 6_final,$(TILE)/reports/$(step).txt)
+  $(foreach step,4_1_cts 5_1_grt 5_4_eco 6_final,$(TILE)/reports/$(step).txt)
 picture-tile: $(TILE)/scr_tile_placed.png
 
 $(TILE_SYNTH)/scr_tile.v: $(call synth_hashes,$(TILE_RTL) $(TILE_FUNC_SDC) flow/common.mk tools/tools.mk tools/synth.tcl)
@@ -96,8 +97,25 @@ $(eval $(call tile_step,4_1_cts,$(TILE_RESULTS)/3_5_place_dp.odb $(TILE_CTS_SETT
   flow/scr_tile/cts.tcl flow/scr_tile/wire_rc.tcl flow/scan_free.tcl,do-4_cts))
 $(eval $(call tile_step,5_1_grt,$(TILE_RESULTS)/4_1_cts.odb $(TILE_CTS_SETTINGS)))
 $(eval $(call tile_step,5_2_route,$(TILE_RESULTS)/5_1_grt.odb $(TILE_CTS_SETTINGS)))
-$(eval $(call tile_step,5_3_fillcell,$(TILE_RESULTS)/5_2_route.odb $(TILE_CTS_SETTINGS),do-5_route do-5_route.sdc))
-$(eval $(call tile_step,6_1_fill,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CTS_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call tile_step,5_3_fillcell,$(TILE_RESULTS)/5_2_route.odb $(TILE_CTS_SETTINGS)))
+
+# ECO on the routed design: the project's own script runs in the stock flow's setting and is timed like
+# the flow's steps. The flow's fill step reads the routed design as 5_route.odb, so the ECO's result is
+# copied there. $(call eco_step,LEVEL FOLDER,NAME OF THE FLOW CALL,INPUTS)
+step_time = Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.
+define eco_step
+$(1)/results/5_4_eco.odb: $(3)
+	/usr/bin/time -f '$$(step_time)' -a -o $(1)/logs/5_4_eco.log \
+	  $$($(2)) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $$@ $(1)/results/5_route.odb
+	$$($(2)) do-5_route.sdc
+	$$(call write_def,$$@,$$(@:.odb=.def))
+$(1)/reports/5_4_eco.txt: $(1)/results/5_4_eco.odb
+	test -s $$@
+endef
+$(eval $(call eco_step,$(TILE),TILE_ORFS,$(call tile_hashes,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CTS_SETTINGS) \
+  $(TILE_FUNC_SDC) flow/eco.tcl)))
+$(eval $(call tile_step,6_1_fill,$(TILE_RESULTS)/5_4_eco.odb $(TILE_CTS_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
 
 # the final step writes its own DEF, netlist and parasitics, and the GDS follows from the DEF
 $(TILE_RESULTS)/6_final.odb: $(call tile_hashes,$(TILE_RESULTS)/6_1_fill.odb $(TILE_CTS_SETTINGS))

@@ -103,13 +103,14 @@ clean-top:
 
 TOP_CTS_SETTINGS = $(TOP_PLACE_SETTINGS) flow/tuberose_scr/cts.mk flow/tuberose_scr/clock_rc.tcl tools/top_layout.tcl
 TOP_ROUTE_SETTINGS = $(TOP_CTS_SETTINGS) flow/tuberose_scr/route.mk
-TOP_LATE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
-TOP_REPORTS = $(foreach step,4_1_cts 5_1_grt 5_2_route 6_final,$(TOP)/reports/$(step).txt)
+TOP_LATE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_1_fill 6_final
+TOP_REPORTS = $(foreach step,4_1_cts 5_1_grt 5_2_route 5_4_eco 6_final,$(TOP)/reports/$(step).txt)
 
-.PHONY: cts-top global-route-top route-top top top-views
+.PHONY: cts-top global-route-top route-top eco-top top top-views
 cts-top: $(TOP_RESULTS)/4_1_cts.def $(TOP)/reports/4_1_cts.txt
 global-route-top: $(TOP_RESULTS)/5_1_grt.def $(TOP)/reports/5_1_grt.txt
 route-top: $(TOP_RESULTS)/5_3_fillcell.def $(TOP)/reports/5_2_route.txt
+eco-top: $(TOP_RESULTS)/5_4_eco.def $(TOP)/reports/5_4_eco.txt
 top: $(foreach step,$(TOP_LATE_STEPS),$(TOP_RESULTS)/$(step).def) $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS) \
   $(TOP)/reports/run_times.txt $(TOP)/tuberose_scr_routed.png
 
@@ -117,8 +118,10 @@ $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_CTS_SETTING
   flow/tuberose_scr/cts_setup.tcl flow/tuberose_scr/cts.tcl,do-4_cts))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_1_cts.odb $(TOP_ROUTE_SETTINGS) flow/tuberose_scr/grt_setup.tcl))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_SETTINGS),do-5_route do-5_route.sdc))
-$(eval $(call top_step,6_1_fill,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_SETTINGS)))
+$(eval $(call eco_step,$(TOP),TOP_ORFS,$(call top_hashes,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_SETTINGS) \
+  $(TOP_FUNC_SDC) $(TOP_TILE) flow/eco.tcl)))
+$(eval $(call top_step,6_1_fill,$(TOP_RESULTS)/5_4_eco.odb $(TOP_ROUTE_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
 
 # the final step writes its own DEF, netlist and parasitics, and the GDS takes in the tile's
 $(TOP_RESULTS)/6_final.odb: $(call top_hashes,$(TOP_RESULTS)/6_1_fill.odb $(TOP_ROUTE_SETTINGS) \
@@ -155,7 +158,8 @@ $(TOP)/reports/5_2_route.txt: $(TOP_RESULTS)/5_2_route.odb
 	mv $@.tmp $@
 
 # wall time and peak memory of each step of the flow
-TOP_LOGS = $(foreach step,$(TOP_STEPS) 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report,$(TOP)/logs/$(step).log)
+TOP_LOGS = $(foreach step,$(TOP_STEPS) 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_1_fill 6_report,\
+  $(TOP)/logs/$(step).log)
 $(TOP)/reports/run_times.txt: $(TOP_RESULTS)/6_final.odb
 	for log in $(TOP_LOGS); do \
 	  printf '%-22s %s\n' $$(basename $$log .log) "$$(grep -h '^Elapsed time' $$log | tail -1)"; \
