@@ -22,6 +22,9 @@ top route 1       40c032f  final          -9.5 (iv)   -0.01     +9.1 (iv)   275 
 top route 2       14c6453  final          +17.4       0         +8.6        n/r        0    n/r
 top route 3       dda8745  final          +21.4       0         +7.9        262 (vii)  0    51,764 (vi)
 top place 4       8d11499  detailed pl.   +44.4 (i)   0         n/a         n/a        n/a  n/a
+tile route 3      fc0b945  final          +32.7       0         +10.9       n/r        0    2,130
+top route 4       fc0b945  final (viii)   +21.6       0         +10.2       n/r        0    n/r
+top route 5       fc0b945  ECO (ix)       -16.0       n/r       +8.4        n/r        0    n/r
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -36,7 +39,9 @@ of the band zones at the first global route, in the record Top floorplan.
 whole sign-off run, whose record names it. (vii) tracks over the global
 router's capacity after the layer adjustment, at the top's detailed-routed
 runs; every gcell edge still had free tracks, and detailed routing took
-them. n/r: not recorded.
+them. (viii) the routed layout of top route 3 taken through the ECO step,
+with the tile's views from before the tile's ECO. (ix) the ECO step
+stopped on negative setup slack (record Routed ECO). n/r: not recorded.
 
 Records
 =======
@@ -48,6 +53,7 @@ The records, one for each run that decided something:
 * Top floorplan
 * Tile sign-off
 * Top sign-off
+* Routed ECO
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the

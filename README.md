@@ -76,6 +76,7 @@ CI calls it from `.ci/run`.
 | `make place-tile`, `make tile` | the tile through placement, or to GDS |
 | `make tile-views` | the tile's LEF and Liberty, one corner a session |
 | `make place-top`, `make top` | the top through detailed placement, or to GDS |
+| `make eco-tile`, `make eco-top` | a level through its ECO step after routing, which `make tile` and `make top` include |
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, and the own checks on the routed design |
@@ -104,6 +105,12 @@ to `build/`.
 
 ## Open work
 
+- The tile's ECO puts hold buffers on its input paths, and its slow view
+  then asks up to 33 ps more setup at the inputs. The top built again from
+  those views (commit `fc0b945`) misses setup at SS by 40.6 ps after
+  routing and by 16.0 ps after its own ECO, on the bound of `rst_n` and on
+  hub data into `u_tile_7`, so its ECO step fails (record Routed ECO).
+  `make top`, and with it `make signoff`, stops there until that is closed.
 - Port registers of the top reach 45.3 ps from the mean clock arrival
   against 30 ps. The tree builder leaves the west input registers early.
 - In one timing graph of both levels, `rst_n` misses its 1 ns bound by
