@@ -66,9 +66,11 @@ remove_fillers
 set cells_before [cells_of $block]
 set nets_before [nets_of $block]
 
-# repair on the extracted wires
+# incremental global route around the edits
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# repair on the extracted wires
 repair_design
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin
