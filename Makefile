@@ -105,7 +105,7 @@ $(eval $(call tile_step,5_3_fillcell,$(TILE_RESULTS)/5_2_route.odb $(TILE_CTS_SE
 step_time = Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.
 define eco_step
 $(1)/results/5_4_eco.odb: $(3)
-	rm -f $$@ $(1)/results/5_4_eco-failed.odb
+	rm -f $$@ $$(@:.odb=.def) $(1)/results/5_4_eco-failed.odb
 	/usr/bin/time -f '$$(step_time)' -a -o $(1)/logs/5_4_eco.log \
 	  $$($(2)) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $$@ $(1)/results/5_route.odb
