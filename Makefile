@@ -211,6 +211,7 @@ include flow/checks/checks.mk
 include tools/scan.mk
 include check.mk
 include signoff.mk
+include flow/handoff/handoff.mk
 
 clean-tile:
 	rm -rf $(TILE) $(TILE_SYNTH)

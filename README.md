@@ -77,6 +77,7 @@ CI calls it from `.ci/run`.
 | `make tile-views` | the tile's LEF and Liberty, one corner a session |
 | `make place-top`, `make top` | the top through detailed placement, or to GDS |
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
+| `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, and the own checks on the routed design |
 
