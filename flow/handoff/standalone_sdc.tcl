@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# The project's constraints are read with the helper still waiting for the tree, so that they create the
-# clocks, derates and case analysis but pick no reference pin of their own.
+# The project's constraints are read without the tree flag, so that they create the clocks, derates and
+# case analysis but at_mean_arrival picks no reference pin of its own.
 set ::clock_tree_built 0
 load_wires
 read_sdc $::env(LAYOUT_SDC)
@@ -69,8 +69,8 @@ proc reference {clock} {
   list $name [llength $pins] [dict get $means slow] [dict get $means fast] $gap
 }
 
-# The project's file with its shared part inlined, the helper's source line dropped and every mean
-# arrival replaced by the reference pin found above.
+# The project's file with its shared part inlined, the sign-off's SDC procedures no longer sourced and
+# every mean arrival replaced by the reference pin found above.
 proc inline {path} {
   set channel [open $path]
   set lines [split [string trimright [read $channel] \n] \n]
@@ -104,7 +104,7 @@ foreach clock $clocks {
   puts [format "reference %s %s %d %.3f %.3f %.3f" $clock $name $count $slow $fast $gap]
 }
 if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|(^|\n)\s*source\s} $text]} {
-  error "$::env(LAYOUT_SDC) still needs the helper after the references were resolved"
+  error "$::env(LAYOUT_SDC) still needs the sign-off's SDC procedures after the references were resolved"
 }
 
 set channel [open $::env(HANDOFF_SDC) w]
