@@ -54,6 +54,7 @@ The records, one for each run that decided something:
 * Tile sign-off
 * Top sign-off
 * Routed ECO
+* Hand-over
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the
