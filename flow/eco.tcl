@@ -70,11 +70,16 @@ set nets_before [nets_of $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# the level's own edits on the extracted wires
+if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
+  source $::env(ECO_EDITS_TCL)
+}
+
 # repair on the extracted wires
 repair_design
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that the repair left alone are locked while the placer legalizes the rest, so that only new and
 # resized cells move.

@@ -9,3 +9,9 @@ export FUNCTIONAL_SDC = $(PROJECT)/constraints/scr_tile.func.sdc
 # repair after the tree, at both corners
 # hold inside a block reads a few ps worse in flat timing than alone, so it is repaired with 10 ps in hand
 export HOLD_SLACK_MARGIN = 10
+
+# After routing, hold is repaired only where it misses by more than 1 ps, and the stage fails on any
+# miss that is left. At a margin of 10 ps the repair padded 172 of the tile's input paths, each up to
+# 32.8 ps longer in the slow view, and the top's paths into the tiles then missed setup; at 0 and 5 ps
+# the router's repair still padded paths that met hold.
+export ECO_HOLD_MARGIN = -1

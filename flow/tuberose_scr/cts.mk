@@ -15,3 +15,8 @@ export FUNCTIONAL_SDC = $(PROJECT)/constraints/tuberose_scr.func.sdc
 # move late, and the input ports then missed by 16 ps; repair leaves setup margin for that.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
+
+# After routing, hold is repaired to 15 ps. In one graph with the tiles' netlists the input ports' hold
+# counts from a mean arrival about 10 ps later, and at 10 ps 18 input ports missed there by up to 3.1 ps.
+export ECO_HOLD_MARGIN = 15
+export ECO_EDITS_TCL = $(TOP_FLOW)/eco_clock.tcl

@@ -49,6 +49,7 @@ foreach size {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R} {
 }
 utl::info FLW 48 "$resized clock gates sized up for their branch's slew"
 
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -125,7 +125,7 @@ $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_1_cts.odb $(TOP_ROUTE_SETTINGS) 
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_SETTINGS)))
 $(eval $(call eco_step,$(TOP),TOP_ORFS,$(call top_hashes,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_SETTINGS) \
-  $(TOP_FUNC_SDC) $(TOP_TILE) flow/eco.tcl)))
+  $(TOP_FUNC_SDC) $(TOP_TILE) flow/eco.tcl flow/tuberose_scr/eco_clock.tcl)))
 $(eval $(call top_step,6_1_fill,$(TOP_RESULTS)/5_4_eco.odb $(TOP_ROUTE_SETTINGS),do-6_1_fill.sdc do-6_final.sdc))
 
 # the final step writes its own DEF, netlist and parasitics, and the GDS takes in the tile's
