@@ -97,12 +97,22 @@ def test_clock_tree_fails_without_the_judged_corner(tmp_path):
 
 # power
 
-def power_report(folder, name, cells_w, duty=0.5, origin="vcd", annotated=990):
+def power_report(folder, name, cells_w, duty=0.5, origin="vcd", annotated=990, tiles=("u_tile_0", "u_tile_1")):
+    share = 1 / (2 * len(tiles)) if tiles else 0
+    parts = [f"part tuberose_scr - Sequential 0 0 0 {cells_w / 2 - cells_w / 4 * len(tiles) * share}",
+             f"part tuberose_scr - Combinational 0 0 0 {cells_w / 4 - cells_w / 8 * len(tiles) * share}",
+             f"part tuberose_scr - Clock 0 0 0 {cells_w / 4 - cells_w / 8 * len(tiles) * share}",
+             "part tuberose_scr - Macro 0 0 0 0.030"]
+    for tile in tiles:
+        parts += [f"part scr_tile {tile} Sequential 0 0 0 {cells_w / 4 * share}",
+                  f"part scr_tile {tile} Combinational 0 0 0 {cells_w / 8 * share}",
+                  f"part scr_tile {tile} Clock 0 0 0 {cells_w / 8 * share}"]
     return write(folder, f"power_{name}.txt", [
         f"workload {name} {name}.vcd",
         f"pins vcd {annotated}",
         "pins clock 10",
         f"pins propagated {1000 - annotated}",
+        "parasitics 3 0",
         f"enable g_chunk_buffer[0].u_sram.u_macro fakeram7_64x256 ce_in {duty} {origin}",
         f"enable g_chunk_buffer[0].u_sram.u_macro fakeram7_64x256 we_in {duty / 2} {origin}",
         f"enable u_hold.u_macro fakeregfile_128x64 ren_in {duty} {origin}",
@@ -113,6 +123,7 @@ def power_report(folder, name, cells_w, duty=0.5, origin="vcd", annotated=990):
         "power Macro 0 0 0 0.030",
         "power Pad 0 0 0 0",
         f"power Total 0 0 0 {cells_w + 0.030}",
+        *parts,
     ])
 
 
@@ -123,15 +134,22 @@ def power_arguments(folder, idle_w=0.005, read_w=0.010, **write_options):
 
 
 def test_power_ratios_pass(tmp_path):
-    status, output = run_script("check_power.py", *power_arguments(tmp_path))
+    status, output = run_script("check_power.py", "--tiles", 2, *power_arguments(tmp_path))
     assert status == 0 and "POWER RATIOS PASS" in output
     # write: one single-port memory half accessed and the two-port at half rate
     assert "2.300 by the rule" in output
+    # the reference leaves Liberty's 30 mW of memory power out
+    assert "full write: 82.300 mW" in output
 
 
 def test_power_ratios_fail_on_idle(tmp_path):
     status, output = run_script("check_power.py", *power_arguments(tmp_path, idle_w=0.020))
     assert status == 1 and "FAIL idle standard-cell power: 25.0%" in output
+
+
+def test_power_ratios_fail_on_read_against_the_write_without_liberty_memories(tmp_path):
+    status, output = run_script("check_power.py", *power_arguments(tmp_path, read_w=0.020))
+    assert status == 1 and "FAIL read power: 27.1% of the write's" in output
 
 
 def test_power_ratios_fail_without_simulated_enables(tmp_path):
@@ -149,10 +167,51 @@ def test_power_ratios_fail_on_a_missing_memory(tmp_path):
     assert status == 1 and "2 memories found, 12 expected" in output
 
 
+def test_power_ratios_fail_on_a_missing_tile(tmp_path):
+    status, output = run_script("check_power.py", "--tiles", 8, *power_arguments(tmp_path))
+    assert status == 1 and "2 tiles found, 8 expected" in output
+
+
+def test_power_ratios_fail_when_the_parts_miss_cells(tmp_path):
+    arguments = power_arguments(tmp_path)
+    report = arguments[-1]
+    report.write_text("".join(line + "\n" for line in report.read_text().splitlines()
+                              if not line.startswith("part scr_tile u_tile_1 ")))
+    status, output = run_script("check_power.py", *arguments)
+    assert status == 1 and "the parts give" in output and "could not run" in output
+
+
 def test_power_ratios_fail_without_a_workload(tmp_path):
     arguments = power_arguments(tmp_path)[2:]
     status, output = run_script("check_power.py", *arguments)
     assert status == 1 and "no idle workload" in output
+
+
+def power_report_arguments(folder, summaries=True):
+    arguments = power_arguments(folder)
+    result = []
+    for index in range(0, len(arguments), 2):
+        name = arguments[index].lstrip("-")
+        summary = folder / f"{name}.summary"
+        if summaries:
+            summary.write_text(f"{name}.vcd: routed netlist, +test={name}, 0 to 100 ns (100 core cycles)\n")
+        result += [arguments[index], arguments[index + 1], summary]
+    return result + ["--out", folder / "reports"]
+
+
+def test_power_reports_of_both_levels(tmp_path):
+    status, output = run_script("power_report.py", *power_report_arguments(tmp_path))
+    assert status == 0 and "POWER REPORTS PASS" in output
+    assert "scr_tile       write        10.000    100.0%" in output
+    top = (tmp_path / "reports" / "tuberose_scr_read.txt").read_text()
+    assert "memories by Liberty" in top and "(not counted)" in top and "estimate" in top
+    tile = (tmp_path / "reports" / "scr_tile_idle.txt").read_text()
+    assert "u_tile_1" in tile and "mean of 2 copies" in tile
+
+
+def test_power_reports_fail_without_the_activity_summary(tmp_path):
+    status, output = run_script("power_report.py", *power_report_arguments(tmp_path, summaries=False))
+    assert status == 1 and "no summary of the activity run" in output
 
 
 # shares

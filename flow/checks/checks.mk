@@ -60,21 +60,48 @@ $(FIGURES)/clock_tree_%.txt: $(FLAT_INPUTS) $(CHECK_SCRIPTS)/clock_tree.tcl
 	@$(flat_setup) FLAT_CORNERS=$* FLAT_SDC=constraints/tuberose_scr.func.sdc CHECK_REPORT=$@ \
 	  $(call check_script,clock_tree.tcl,$@)
 
-# power of each workload at the typical corner, from the activity of the flat netlist in simulation
+# Power of each workload at the typical corner, from the activity of the routed netlists in simulation, with
+# the parasitics that the sign-off extracted at each level, because the router's own extraction gives 7% more
+# wire capacitance at the top and 12% more in the tile. The netlists and parasitics are read by content and
+# never built from here, and the netlists must be the ones that the simulation ran.
 ACTIVITY = $(BUILD)/sim/activity
 POWER_SCOPE ?= tuberose_scr_tb/dut
 POWER_WORKLOADS = idle read write
+POWER_REPORTS = $(BUILD)/power
+POWER_TOP_SPEF = $(SIGNOFF_OUT)/tuberose_scr/parasitics/TT.spef
+POWER_TILE_SPEF = $(SIGNOFF_OUT)/scr_tile/parasitics/TT.spef
+POWER_NETLISTS = $(CHECK_TOP_NETLIST) $(TILE_RESULTS)/6_final.v
+POWER_INPUTS = $(POWER_NETLISTS) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF) $(TOP_FUNC_SDC)
 activity_file = $(firstword $(wildcard $(ACTIVITY)/$(1).saif $(ACTIVITY)/$(1).vcd) $(ACTIVITY)/$(1).vcd)
+power_reports = $(foreach workload,$(POWER_WORKLOADS),$(FIGURES)/power_$(workload).txt)
 
-power-ratios: $(foreach workload,$(POWER_WORKLOADS),$(FIGURES)/power_$(workload).txt)
-	python3 scripts/check_power.py --memories 12 \
+.PHONY: power-reports
+
+$(FIGURES)/power_inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@for file in $(POWER_INPUTS) $(ACTIVITY)/netlists.sha; do \
+	  test -s $$file || { echo "no $$file: the routed layouts, both sign-off runs and make activity SIM_STAGE=routed come first"; false; }; \
+	done
+	@sha256sum $(POWER_NETLISTS) | cut -d' ' -f1 | cmp -s - <(cut -d' ' -f1 $(ACTIVITY)/netlists.sha) \
+	  || { echo "the netlists under the power check are not the ones that $(ACTIVITY) simulated"; false; }
+	@sha256sum $(POWER_INPUTS) | cmp -s - $@ || sha256sum $(POWER_INPUTS) > $@
+
+power-ratios: $(power_reports)
+	python3 scripts/check_power.py --memories 12 --tiles 8 \
 	  $(foreach workload,$(POWER_WORKLOADS),--$(workload) $(FIGURES)/power_$(workload).txt)
 
+# text reports of both levels for the hand-off, from the same graphs as the ratios
+power-reports: $(power_reports) scripts/power_report.py scripts/power_figures.py
+	python3 scripts/power_report.py --out $(POWER_REPORTS) \
+	  $(foreach workload,$(POWER_WORKLOADS),--$(workload) $(FIGURES)/power_$(workload).txt $(ACTIVITY)/$(workload).summary)
+
 define power_report
-$(FIGURES)/power_$(1).txt: $(FLAT_INPUTS) $(CHECK_SCRIPTS)/power.tcl $(call activity_file,$(1))
+$(FIGURES)/power_$(1).txt: $(FIGURES)/power_inputs.sha $(CHECK_SCRIPTS)/flat.tcl $(CHECK_SCRIPTS)/power.tcl \
+  $(call activity_file,$(1))
 	@mkdir -p $$(@D)
 	@echo "power, $(1) workload: log in $$(@:.txt=.log)"
-	@$$(flat_setup) FLAT_CORNERS=typical FLAT_SDC=constraints/tuberose_scr.func.sdc POWER_WORKLOAD=$(1) \
+	@$$(flat_setup) FLAT_TOP_SPEF=$$(POWER_TOP_SPEF) FLAT_TILE_SPEF=$$(POWER_TILE_SPEF) \
+	  FLAT_CORNERS=typical FLAT_SDC=constraints/tuberose_scr.func.sdc POWER_WORKLOAD=$(1) \
 	  POWER_ACTIVITY=$(call activity_file,$(1)) POWER_SCOPE=$(POWER_SCOPE) CHECK_REPORT=$$@ \
 	  $$(call check_script,power.tcl,$$@)
 endef

@@ -27,6 +27,14 @@ dict for {origin count} $origins {
   puts $report "pins $origin $count"
 }
 
+# drivers without parasitics
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no count"
+}
+puts $report "parasitics $unannotated $partial"
+
 # the memories' enables, whose share of the time high is their access rate
 foreach cell [get_cells -hierarchical *] {
   set library_cell [get_property $cell liberty_cell]
@@ -45,6 +53,41 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
     error "report_power gave no $group row"
   }
   puts $report "power $group $internal $switching $leakage $total"
+}
+
+# The same groups for the top's own cells and for each tile instance. A cell counts as clock when every
+# output lies on a clock network, as report_power counts it, so the parts add up to the groups above.
+set tile_names [lmap tile $tiles { get_full_name $tile }]
+set scene [sta::cmd_scene]
+set parts [dict create]
+foreach instance [sta::network_leaf_instances] {
+  set library_cell [get_property $instance liberty_cell]
+  if {$library_cell in {"" NULL}} continue
+  if {[get_property $library_cell is_memory] || [get_property $library_cell is_macro]} {
+    set group Macro
+  } else {
+    set outputs [get_pins -of_objects $instance -filter "direction == output"]
+    set clock [expr {[llength $outputs] > 0}]
+    foreach pin $outputs {
+      if {![sta::is_clock $pin]} { set clock 0 }
+    }
+    if {$clock} {
+      set group Clock
+    } elseif {[get_property $library_cell is_sequential]} {
+      set group Sequential
+    } else {
+      set group Combinational
+    }
+  }
+  set owner [lindex [split [get_full_name $instance] /] 0]
+  set part [expr {$owner in $tile_names ? "$::env(FLAT_TILE) $owner" : "$::env(FLAT_TOP) -"}]
+  set sums [expr {[dict exists $parts $part $group] ? [dict get $parts $part $group] : {0 0 0 0}}]
+  dict set parts $part $group [lmap sum $sums value [sta::instance_power $instance $scene] { expr {$sum + $value} }]
+}
+dict for {part groups} $parts {
+  dict for {group sums} $groups {
+    puts $report [format "part %s %s %.6e %.6e %.6e %.6e" $part $group {*}$sums]
+  }
 }
 close $report
 puts $text
