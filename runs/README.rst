@@ -48,6 +48,7 @@ The records, one for each run that decided something:
 * Top floorplan
 * Tile sign-off
 * Top sign-off
+* Power
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the

@@ -156,9 +156,10 @@ Power, sustained write (mW)   163.4
 Mutants caught                28 of 30, 20 of 20 in control
 ============================  ==========
 
-The power counts each tile at the 10.16 mW of its own run and the memories
-at the specification's figures scaled by their access rate, so it and the IR
-drop are estimates. The survivors 10 and 14 are argued unreachable from the
+The power counts each tile at the 10.16 mW of its own run, and each memory
+at its Liberty power with the specification's figure for its access rate
+added on top (37.0 mW more than the specification's rule, record Power), so
+it and the IR drop are estimates. The survivors 10 and 14 are argued unreachable from the
 ports in the README. The bound of 1.8% for the top's IR drop is its share of
 the specification's 3% at 1.25 times the write power, with 0.6% for the
 tile, whose own run gave 0.18%.

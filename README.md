@@ -41,10 +41,10 @@ figures from the sign-off bench of the same runs.
 | Block insertion delay | at most 595 ps | 501.4 ps | own check `clock-skew` |
 | Skew over the block | at most 100 ps | 95.9 ps | own check `clock-skew` |
 | Port registers from their level's mean arrival | at most 30 ps | top 45.3 ps, tiles 6.5 ps | own check `clock-skew` |
-| Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.52%, tile 0.18% | sign-off `ir` |
+| Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.52%, tile 0.18% at the sign-off's 163.4 mW; at 1.25 times the settled write at most 1.90% and 0.22%, 2.10% together | sign-off `ir`, scaled in record Power |
 | Idle standard-cell power | at most 15% of full write | 2.8% | own check `power-ratios` |
 | Full-rate read power | at most 25% of full write | 11.1% | own check `power-ratios` |
-| Full write power | reported | 163.4 mW with each tile at its own run's 10.16 mW; 128.2 mW in one flat graph (standard cells 114.1, memories 14.0 by the specification's rule) | sign-off `power`, own check `power-ratios` |
+| Full write power | reported | 126.0 mW (standard cells 112.0, memories 14.0 by the specification's rule), 10.15 mW in each tile | own check `power-ratios`, record Power |
 | Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares` |
 | SLVT share | at most 35% at each level | tile 3.1%, top 11.2% | own check `shares` |
 | Tile utilization at start | 52% | 52.0% | own check `tile-utilization` |
@@ -78,6 +78,7 @@ CI calls it from `.ci/run`.
 | `make place-top`, `make top` | the top through detailed placement, or to GDS |
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
+| `make power-reports` | power of the idle, read and write workloads at both levels, as text in `build/power/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, and the own checks on the routed design |
 
 The project needs the installed `signoff` command, which is its sign-off,
