@@ -181,5 +181,6 @@ Not run or not checked
   it counts ``[power.macro_mw]``.
 * Which of the two extractions is nearer the silicon was not studied. The
   settled figure follows the sign-off's because its timing uses the same.
-* 4,383 drivers have no parasitics in the graph. In the tile all 436 are the
-  unloaded ``CON`` outputs of adder cells. Those of the top were not listed.
+* 4,383 drivers have no parasitics in the graph. They drive nothing: 3,488
+  in the tiles and 866 in the top are the ``CON`` outputs of adder cells,
+  and the rest are unread input ports and unused tile outputs.
