@@ -183,4 +183,5 @@ Not run or not checked
   settled figure follows the sign-off's because its timing uses the same.
 * 4,383 drivers have no parasitics in the graph. They drive nothing: 3,488
   in the tiles and 866 in the top are the ``CON`` outputs of adder cells,
-  and the rest are unread input ports and unused tile outputs.
+  and the other 29 are the unread input ports that the sign-off
+  configuration lists.
