@@ -55,6 +55,7 @@ The records, one for each run that decided something:
 * Top sign-off
 * Routed ECO
 * Hand-over
+* Power
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the
