@@ -112,6 +112,8 @@ to_ns = "workload_end_ns"
 #   neighbor state, one read and one write a cycle in two of eight macros: 2/8 * 3 + 6/8 * 0.1 = 0.825 mW each
 #   hold memory, written and read every cycle: 1.5 mW
 #   all twelve: 3 * 2.033 + 8 * 0.825 + 1.5 = 14.2 mW
+# The sign-off adds these figures to the memories' own view power (37.0 mW in all), so its write power and
+# the current of its IR analysis count both; the own power check takes the rule alone.
 [power.macro_mw]
 fakeram7_64x256 = 2.033
 fakeram_256x128 = 0.825
