@@ -91,7 +91,10 @@ power-ratios: $(power_reports)
 	  $(foreach workload,$(POWER_WORKLOADS),--$(workload) $(FIGURES)/power_$(workload).txt)
 
 # text reports of both levels for the hand-off, from the same graphs as the ratios
-power-reports: $(power_reports) scripts/power_report.py scripts/power_figures.py
+POWER_REPORT_FILES = $(foreach level,tuberose_scr scr_tile,$(foreach workload,$(POWER_WORKLOADS),\
+  $(POWER_REPORTS)/$(level)_$(workload).txt)) $(POWER_REPORTS)/summary.txt
+power-reports: $(POWER_REPORT_FILES)
+$(POWER_REPORT_FILES) &: $(power_reports) scripts/power_report.py scripts/power_figures.py
 	python3 scripts/power_report.py --out $(POWER_REPORTS) \
 	  $(foreach workload,$(POWER_WORKLOADS),--$(workload) $(FIGURES)/power_$(workload).txt $(ACTIVITY)/$(workload).summary)
 

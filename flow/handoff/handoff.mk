@@ -15,9 +15,8 @@ handoff_session_corners = $(if $(filter joint,$(1)),$(HANDOFF_CORNERS),$(1))
 # the handed-over constraints must time each level within this of the project's own, in ps
 HANDOFF_SDC_TOLERANCE = 0.5
 
-# Power reports of the final layouts, paths under build/, to be filled in once they are made. Each listed
-# report is built by its own rule if it has one, and the hand-over stops if it is missing or empty.
-HANDOFF_POWER_REPORTS ?=
+# power reports of the final layouts, from the own power check; the hand-over stops if one is missing or empty
+HANDOFF_POWER_REPORTS ?= $(POWER_REPORT_FILES)
 
 # level settings
 handoff_results_scr_tile = $(TILE_RESULTS)
