@@ -142,15 +142,16 @@ $(HANDOFF)/pin_table.rst: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/
 	python3 scripts/pin_table.py $(foreach level,tuberose_scr scr_tile,--level $(level) $(HANDOFF)/$(level)/pin_order.csv) \
 	  --out $@
 
-# power reports, kept under their path below build/
+# power reports of the routed layouts, kept under their path below build/
 $(if $(filter-out $(BUILD)/%,$(HANDOFF_POWER_REPORTS)),$(error HANDOFF_POWER_REPORTS lists reports outside $(BUILD)/))
-HANDOFF_POWER = $(patsubst $(BUILD)/%,$(HANDOFF)/power/%,$(HANDOFF_POWER_REPORTS))
-handoff-power: $(HANDOFF_POWER)
-	@$(if $(HANDOFF_POWER),echo "power reports: $(HANDOFF_POWER_REPORTS)",echo "no power reports listed in HANDOFF_POWER_REPORTS")
-$(HANDOFF_POWER): $(HANDOFF)/power/%: $(BUILD)/%
-	@test -s $< || { echo "power report $< is empty"; false; }
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-power:
+	$(MAKE) --no-print-directory $(ROUTED) power-reports
+	@for report in $(HANDOFF_POWER_REPORTS); do \
+	  test -s $$report || { echo "power report $$report is missing or empty"; exit 1; }; \
+	  mkdir -p $(HANDOFF)/power/$$(dirname $${report#$(BUILD)/}); \
+	  cp $$report $(HANDOFF)/power/$${report#$(BUILD)/}; \
+	done
+	@echo "power reports: $(HANDOFF_POWER_REPORTS)"
 
 .PHONY: clean-handoff
 clean-handoff:
