@@ -30,8 +30,10 @@ The step runs in this order:
    The top's ECO routed clean with 25%.
 #. ``repair_design`` mends slew, capacitance and fanout.
    ``repair_timing -setup`` works to ``SETUP_SLACK_MARGIN`` (20 ps at the
-   top, 0 in the tile) and ``repair_timing -hold`` to ``HOLD_SLACK_MARGIN``
-   (10 ps at both levels), both on the extracted wires.
+   top, 0 in the tile) and ``repair_timing -hold`` to ``ECO_HOLD_MARGIN``
+   (-1 ps in the tile, 15 ps at the top, see below), both on the extracted
+   wires. At the top, ``ECO_EDITS_TCL`` first sizes up clock gates and
+   delays early stream port registers (``flow/tuberose_scr/eco_clock.tcl``).
 #. Every placed cell that the repair left unchanged is set ``LOCKED``, the
    detailed placer legalizes the rest, and the locked cells are set
    ``PLACED`` again.
@@ -167,3 +169,36 @@ many of its input paths, so its slow view now asks more setup at 172 of its
 446 input setup checks,
 up to 32.8 ps more (``in_base[7]`` from 11.8 to 44.4 ps, for example), and
 less hold at 170. Synthesis and layout of the top start from those views.
+
+Margins of each level
+=====================
+
+The whole chain above failed because hold repair in the tile lengthened
+its inputs. The router's hold repair pads paths that already meet, even at
+a margin of 0 (79 buffers on the routed tile) and at 5 ps (145 buffers,
+hold at FF from 5.4 to 9.1 ps). The tile's stage therefore repairs only
+below -1 ps, and the step's own check still fails on any negative slack
+that is left. At commit ``82cc30c`` it changes nothing in the tile
+(``the repair changed nothing, and the routed database is passed on as it
+was``), the tile's views stay as they were, and the top is synthesized and
+laid out as before.
+
+The top's stage repairs hold to 15 ps, because its input ports read about
+10 ps worse in one graph with the tiles' netlists: at 10 ps, 18 input
+ports missed flat hold by up to 3.1 ps. Before its repair it sizes up clock
+gates whose routed branch has more than 40 ps of slew and puts a buffer
+ahead of the clock pins of stream port registers clocked more than 20 ps
+before the mean (record Closure). On commit ``82cc30c``, eight threads:
+
+==================  ===========  ===========
+Top, slack (ps)     Before       After
+==================  ===========  ===========
+Setup, SS           32.1         32.0
+Hold, SS            18.2         34.3
+Setup, FF           266.8        252.2
+Hold, FF            6.5          14.5
+==================  ===========  ===========
+
+It sized up 2 clock gates, delayed 2 leaf nets and left no router
+violation. The figures of the final design are in the records of its
+whole sign-off runs.
