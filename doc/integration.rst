@@ -1,0 +1,425 @@
+==========================
+Tuberose-SCR integration
+==========================
+
+``tuberose_scr`` is delivered as a hard block for ASAP7: a 418.5 um by
+209.25 um rectangle with its signal pins on the west, east and south edges,
+one supply pair (``VDD``, ``VSS``) on M9 straps, and two clocks (``clk`` at
+1.0 GHz and ``hclk`` at 400 MHz). The eight scoring tiles and the twelve
+memories are inside it, so the chip places a single instance. The function
+and the port protocols are given in the specification (Tuberose-SCR
+specification) and the interface description (Tuberose-SCR interface).
+
+Figures come from the runs below. They will be refreshed at release, and
+each table names its run.
+
+===========  =================================================================
+Run          Description
+===========  =================================================================
+S-8d11499    Whole sign-off runs of both levels on commit 8d11499, whose layout
+             is that of commit dda8745 (records Tile sign-off and Top
+             sign-off).
+H-8d11499    ``make handoff`` on the routed databases of S-8d11499 (record
+             Hand-over).
+P-8d11499    Own power check on the routed layouts of S-8d11499, typical
+             corner (record Power).
+L-82cc30c    Routed top of commit 82cc30c after its routed ECO: final flow
+             report, own clock-tree check, routed DEF and LEF. This layout
+             has not been through a whole sign-off run.
+===========  =================================================================
+
+Placement
+=========
+
+Outline and orientation
+-----------------------
+
+The block is 418.5 um wide and 209.25 um tall (87,571 um2), and all
+figures here are given for R0 with the origin at the south-west corner. The
+write and read input streams enter on the west edge and the output streams
+leave on the east edge, both between y = 46 um and y = 161 um, so the block
+is best placed between the write-buffer DMA and the channel sequencers. The clocks, resets, AHB-Lite and test ports are on
+the south edge. The north edge has no signal pins.
+
+Layers and keep-outs
+--------------------
+
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry only
+the power grid. The abstract obstructs M1 to M8 over the whole outline,
+leaving a gap of two pitches around each pin. M9 is not obstructed, but it
+holds the block's own supply straps over the full height, so chip signals
+must not be routed across the block. No halo around the outline was set or
+checked in this project, and the chip's own rules apply.
+
+=====  ====================================================  ===================
+Layer  Use inside the block                                  Abstract
+=====  ====================================================  ===================
+M1     cell rails                                            obstruction
+M2     signals, cell rails                                   obstruction
+M3     signals, south pins                                   obstruction, pins
+M4     signals, west and east pins                           obstruction, pins
+M5     signals, south pins, supply straps                    obstruction, pins
+M6     signals, west and east pins, supply straps            obstruction, pins
+M7     signals, supply straps, the tiles' supply pins        obstruction
+M8     horizontal supply straps                              obstruction
+M9     vertical supply straps                                ``VDD`` and ``VSS``
+=====  ====================================================  ===================
+
+Pins
+====
+
+The table below is produced by ``scripts/pin_table.py`` from the pin order
+that ``make handoff`` writes (``pin_order.csv``), and will be replaced by
+its output at release. This copy was taken from the routed top of run
+L-82cc30c. Spans are measured along the side from the south-west corner of
+the die, in um.
+
+.. table:: ``tuberose_scr``, 1,321 signal pins, run L-82cc30c
+
+   ===================  =====================================================  ====  =====  ======  ========================
+   Interface            Ports                                                  Pins  Side   Layers  Span along the side (um)
+   ===================  =====================================================  ====  =====  ======  ========================
+   Clocks and resets    ``clk``, ``hclk``, ``rst_n``, ``hresetn``              4     south  M3 M5   204.288 to 208.728
+   Write input stream   ``wr_in_*`` (5)                                        295   west   M4 M6   104.640 to 160.152
+   Write output stream  ``wr_out_*`` (4)                                       294   east   M4 M6   104.640 to 157.088
+   Read input stream    ``rd_in_*`` (5)                                        295   west   M4 M6   46.656 to 70.816
+   Read output stream   ``rd_out_*`` (4)                                       294   east   M4 M6   49.152 to 80.856
+   AHB-Lite             ``ahb_*`` (12)                                         89    south  M3 M5   203.808 to 214.584
+   Test                 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  50    south  M3 M5   98.688 to 319.704
+   ===================  =====================================================  ====  =====  ======  ========================
+
+The south pins stand at the mouths of the three channels between the bottom
+tiles. Single pins that the chip's clock and reset nets must reach are
+listed here, with the position of the pin's center.
+
+=============  =====  ======  ===============  ==========
+Pin            Side   Layer   Position (um)    Run
+=============  =====  ======  ===============  ==========
+``rst_n``      south  M5      x = 204.300      L-82cc30c
+``hclk``       south  M3      x = 204.345      L-82cc30c
+``hresetn``    south  M5      x = 204.396      L-82cc30c
+``clk``        south  M5      x = 208.716      L-82cc30c
+``scan_en``    south  M3      x = 109.089      L-82cc30c
+``test_mode``  south  M5      x = 109.452      L-82cc30c
+=============  =====  ======  ===============  ==========
+
+==============  ==================  ===========================================
+South channel   Span (um)           Scan ports (bits of ``scan_in`` and
+                                    ``scan_out``)
+==============  ==================  ===========================================
+West            98.700 to 109.452   0 to 3, 8 to 11, 16, 17, ``scan_en``,
+                                    ``test_mode``
+Center          213.633 to 214.281  18 to 20
+East            308.940 to 319.692  4 to 7, 12 to 15, 21 to 23
+==============  ==================  ===========================================
+
+Clocks
+======
+
+Both clocks enter on the south edge and are buffered inside the block. They
+are asynchronous to each other and need no phase relation at the chip,
+because they meet only in the snapshot handshake, whose crossings are
+bounded to 1 ns in both directions.
+
+=========  ===========  ===========  ===========================
+Clock      Function     Scan shift   Setup and hold uncertainty
+=========  ===========  ===========  ===========================
+``clk``    1.0 GHz      100 MHz      30 ps and 10 ps
+``hclk``   400 MHz      100 MHz      75 ps and 10 ps
+=========  ===========  ===========  ===========================
+
+Insertion delay
+---------------
+
+The port budgets of the block count from the mean clock arrival at its own
+registers, not from the clock pin. The working constraints take that mean
+through ``at_mean_arrival`` (constraints/tuberose_scr.sdc), and the
+handed-over constraints represent it by the clock pin of the register
+nearest it (``-reference_pin``), with the mean at each corner in the
+comment at the head of the file. The chip's clock tree should therefore
+treat the block's clock pin as a sink whose own insertion is the mean below.
+The Liberty views keep the clock source latency at zero and carry the
+insertion in their arcs.
+
+.. table:: Mean clock arrival at the top's own registers (ps), run S-8d11499
+
+   =========  ======  =====  =====  =====
+   Clock      Mode    SS     TT     FF
+   =========  ======  =====  =====  =====
+   ``clk``    func    405.9  306.6  253.3
+   ``clk``    shift   405.9  306.6  253.3
+   ``hclk``   func    146.4  105.9  83.7
+   ``hclk``   shift   146.4  105.9  83.7
+   =========  ======  =====  =====  =====
+
+The handed-over constraints of the same layout use ``clk`` at 400.6 ps (SS)
+and 249.0 ps (FF), counting the memories' clock pins as registers, with
+reference pin ``u_read_path.rd_out_tdata[34]$_DFFE_PP_/CLK``, and ``hclk``
+at 147.0 ps and 83.7 ps with ``u_ahb_regs.held_wr_chunks[9]$_SDFFE_PP0P_/CLK``
+(run H-8d11499).
+
+The spread of the tree was measured on the later layout. Arrival is midway
+between early and late. The tile rows give the tiles' clock pins and the
+tiles' flops in one graph with the routed tile under each instance.
+
+.. table:: Clock tree in function mode (ps), run L-82cc30c
+
+   ===============================  ===================  ===================
+   Sinks                            SS earliest, mean,   FF earliest, mean,
+                                    latest               latest
+   ===============================  ===================  ===================
+   ``clk``, top registers (4,841)   404.5, 428.2, 479.7  246.9, 264.5, 296.2
+   ``clk``, memory clock pins (13)  392.9, 430.4, 447.4  234.8, 265.6, 284.0
+   ``clk``, tile clock pins (8)     204.3, 219.3, 229.0  116.9, 132.4, 142.1
+   ``clk``, tile flops (19,256)     405.9, 437.4, 463.1  226.9, 251.2, 269.6
+   ``hclk``, registers (123)        151.7, 153.5, 155.0  85.9, 87.7, 89.5
+   ===============================  ===================  ===================
+
+At SS the latest late arrival of any ``clk`` sink is 510.8 ps
+(``u_read_path.seed_data[122]$_DFFE_PP_``), the skew over all flops of both
+levels 76.6 ps, and every stream port register of the top lies within
+26.2 ps of the top's mean (own check ``clock-skew``, run L-82cc30c). At FF
+the figures are 314.8 ps, 71.7 ps and 19.6 ps. The typical corner and the
+shift mode were not measured on this layout. Shift uses the same tree,
+and the sign-off gives the same mean arrivals in both modes.
+
+Port budgets
+------------
+
+Every budget below is an external delay counted from the mean arrival
+above, and every minimum is 0. Inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and outputs load 10 fF. In scan shift every port has
+4,000 ps of the 10 ns period, and ``rst_n``, ``scan_en`` and ``test_mode``
+are held by case analysis.
+
+.. table:: Function mode budgets
+
+   ===================================  ========  ==========  ===========
+   Ports                                Clock     Input (ps)  Output (ps)
+   ===================================  ========  ==========  ===========
+   ``wr_in_tdata``, ``wr_in_tuser``,    ``clk``   450
+   ``wr_in_tlast``, ``wr_in_tvalid``
+   ``wr_in_tready``                     ``clk``               450
+   ``rd_in_tdata``, ``rd_in_tuser``,    ``clk``   500
+   ``rd_in_tlast``, ``rd_in_tvalid``
+   ``rd_in_tready``                     ``clk``               400
+   ``wr_out_*``, ``rd_out_*``           ``clk``               400
+   ``ahb_*`` inputs, ``hresetn``        ``hclk``  875
+   ``ahb_hrdata``, ``ahb_hreadyout``,   ``hclk``              875
+   ``ahb_hresp``
+   ``scan_in[22:0]``, ``scan_en``,      ``clk``   400
+   ``test_mode``
+   ``scan_out[22:0]``                   ``clk``               400
+   ``scan_in[23]``                      ``hclk``  1,000
+   ``scan_out[23]``                     ``hclk``              1,000
+   ``rst_n``                            ``clk``   400
+   ===================================  ========  ==========  ===========
+
+``rst_n`` is asynchronous. In function mode its wire from the pin to the
+first synchronizer stage is also bounded to 1,000 ps without clock latency,
+and its hold check is cut. ``scan_en`` and ``test_mode`` are held low by
+case analysis in function mode, so their budget is not timed there and the
+chip must keep them static.
+
+.. table:: Worst slack of the top with the tiles as Liberty (ps), run S-8d11499
+
+   ======  ======  ========  ========
+   Mode    Corner  Setup     Hold
+   ======  ======  ========  ========
+   func    SS      +28.2     +18.5
+   func    TT      +175.3    +14.0
+   func    FF      +253.2    +6.7
+   shift   SS      +784.8    +18.5
+   shift   TT      +858.6    +14.0
+   shift   FF      +898.3    +6.7
+   ======  ======  ========  ========
+
+Resets
+======
+
+Both resets are active low and act synchronously inside, so ``clk`` must run
+while ``rst_n`` is low and ``hclk`` while ``hresetn`` is low. Either may be
+asserted alone, and they may be released in either order.
+
+===========  ==============  ===================================  =====================
+Reset        Minimum length  At the pin                           Released
+===========  ==============  ===================================  =====================
+``rst_n``    8 ``clk``       asynchronous, two-stage              at any time
+             cycles          synchronizer inside
+``hresetn``  2 ``hclk``      synchronous, no synchronizer, timed  on a rising ``hclk``
+             cycles          as an AHB input                      edge, as AHB requires
+===========  ==============  ===================================  =====================
+
+The ports behave as follows after a reset, with ``hclk`` at 400 MHz.
+
+* Within 4 core cycles of ``rst_n`` falling, every stream TVALID and both
+  TREADY outputs are low.
+* ``rd_in_tready`` rises within 8 core cycles of ``rst_n`` rising.
+* ``wr_in_tready`` rises within 48 core cycles of the later of ``rst_n``
+  and ``hresetn`` rising. The four-state reset simulation of the routed
+  netlist of commit dda8745 measured 21 to 24 cycles.
+* The AHB transfer whose address phase ends at the first rising ``hclk``
+  edge with ``hresetn`` high completes normally.
+
+Neither reset clears the memories. The neighbor state of the open block is
+therefore undefined after power-up until a clear or a restore has been sent
+on ``wr_in``.
+
+Test
+====
+
+The block has full scan in both clock domains, with 24 chains between
+``scan_in`` and ``scan_out``. Each chain ends at its output port through a
+buffer, and the scan flops invert along a chain.
+
+===============  ==================================  ======  =============
+Scan ports       Chains                              Clock   Flops a chain
+===============  ==================================  ======  =============
+``[2t+1:2t]``    the two chains of tile ``t``        clk     1,204 and
+                 (t = 0 to 7)                                1,203
+``[22:16]``      core flops of the top               clk     692 (16 to 19),
+                                                             691 (20 to 22)
+``[23]``         ``hclk`` flops of the top           hclk    123
+===============  ==================================  ======  =============
+
+The chain lengths are those of run L-82cc30c. A full load takes 1,204
+shift cycles, set by the tile chains, which is 12.04 us at 100 MHz. The
+shorter chains must be padded by the tester. All 24 chains of the routed
+top shift correctly in simulation (own check ``scan-shift-top``, commit
+dda8745).
+
+For shift, ``test_mode`` and ``scan_en`` are driven high and ``rst_n`` is
+held high, which is the case that the shift constraints time. ``scan_en``
+also opens the clock gate of every tile, so the tile chains shift with no
+chunk in flight. ``test_mode`` bypasses the core reset synchronizer so that
+``rst_n`` drives the core reset directly in test. Both ports must be low in
+function mode and change only between core clock edges.
+
+Only scan shift is constrained. Capture with ``scan_en`` low is not timed
+as a mode of its own, and no test patterns or fault coverage were produced
+in this project.
+
+Power
+=====
+
+Supply
+------
+
+The block has one supply domain with ``VDD`` at 0.70 V (TT) and ``VSS``.
+Its supply pins are the M9 straps, 2.0 um wide, running over the full
+height of the block. Each strap pair repeats every 6.25 um, eight pairs to
+the bump pitch. The M8 straps below them run east to west at the same
+pitch and appear in the abstract only as stubs at the edges.
+
+=======  ================================  ======  ===========
+Net      M9 strap centers (um)             Straps  Run
+=======  ================================  ======  ===========
+``VSS``  x = 3.000 + 6.25 k, k = 0 to 66   67      L-82cc30c
+``VDD``  x = 6.125 + 6.25 k, k = 0 to 65   66      L-82cc30c
+=======  ================================  ======  ===========
+
+Bumps
+-----
+
+The IR analysis assumes a bump array of 9 columns by 5 rows at a 50 um
+pitch, centered on the block. The bump centers are at x = 9.25 + 50 c and
+y = 4.625 + 50 r (c = 0 to 8, r = 0 to 4) in block coordinates. A bump is
+``VDD`` where c + r is even and ``VSS`` where it is odd, which gives 23
+``VDD`` and 22 ``VSS`` bumps. Each bump feeds the M9 straps of its net under
+a 16 um pad, at points 4 um apart. The chip's bump plan must keep this
+pattern over the block, or the IR figures below no longer apply.
+
+Power and IR drop
+-----------------
+
+===============================================  ============  ===========
+Figure                                           Value         Run
+===============================================  ============  ===========
+Full write, whole block                          126.0 mW      P-8d11499
+Full write, the top's own cells                  30.8 mW       P-8d11499
+Full write, each tile                            10.15 mW      P-8d11499
+Full write, twelve memories by rule              14.0 mW       P-8d11499
+Full-rate read                                   13.9 mW       P-8d11499
+Idle                                             4.3 mW        P-8d11499
+Static IR drop of the top at 163.4 mW            1.52%         S-8d11499
+                                                 (10.6 mV)
+Static IR drop of a tile at its 10.16 mW         0.18%         S-8d11499
+===============================================  ============  ===========
+
+The sign-off's power of 163.4 mW counts the kit's Liberty power of the
+memories (37.0 mW) in addition to the rule, so it is higher than the
+settled write of the power record. Scaled to 1.25 times the settled write,
+the drops are at most 1.90% in the top and 0.22% in a tile, 2.10% together,
+against the 3% budget of the specification.
+
+Memories
+========
+
+The twelve memories are the kit's example macros (three
+``fakeram7_64x256``, eight ``fakeram_256x128`` and one
+``fakeregfile_128x64``). They have no layout in the kit, so the GDS holds
+them as empty cells referenced by name, and the chip's DRC and LVS see no
+devices there. Their timing views are typical only and are used at every
+corner with a 10% derate, so every path through a memory is an estimate.
+Memory power is the specification's rule scaled by the access rate, and
+the IR drop that it feeds is an estimate as well. Timing the block's
+Liberty needs the kit's LEF and Liberty of these memories.
+
+Hand-off views
+==============
+
+``make handoff`` writes one folder a level under ``build/handoff/`` from the
+final routed databases. The chip needs the top's folder, and the tile's
+folder for LVS and for timing the top flat.
+
+=========================================  ==================================================
+File                                       Contents
+=========================================  ==================================================
+``tuberose_scr.gds``                       layout, with the tile's layout merged under all
+                                           eight instances and the memories by name only
+``tuberose_scr.lef``                       abstract, pins, supply straps and obstructions
+``tuberose_scr_slow.lib``                  timing models at SS (0.63 V, 100 C), TT and FF,
+``tuberose_scr_typical.lib``               each written in a session of its own
+``tuberose_scr_fast.lib``
+``tuberose_scr.v``                         routed netlist without physical cells
+``tuberose_scr.lvs.v``                     routed netlist with supply connections, decaps
+                                           and taps, for LVS
+``tuberose_scr.spef``                      parasitics of the top, the tiles excluded, one
+                                           extraction for every corner
+``tuberose_scr.func.sdc``                  standalone constraints of function mode and scan
+``tuberose_scr.shift.sdc``                 shift, with reference pins for the budgets
+``pin_order.csv``                          signal pins by side in order, with layer,
+                                           position and width
+``pin_table.rst``                          the pin tables of both levels by interface
+``power/``                                 power reports of the idle, read and write
+                                           workloads at both levels, and a summary
+``scr_tile/``                              the same views of the tile
+=========================================  ==================================================
+
+The GDS check of the hand-over found the tile's layout under all eight
+instances, equal on all 54 layers, and the standalone constraints timed
+both levels within 0.3 ps of the working constraints (run H-8d11499). The
+LVS netlists were not compared with the GDS, the typical corner was handed
+over without a timing comparison, and ``make handoff`` has not been run
+from a clean checkout.
+
+Open items
+==========
+
+The block passed whole sign-off runs at both levels (S-8d11499) but is not
+signed off, because four of the project's own targets missed on that
+layout. Each has a fix in a later layout (record Closure), which has not
+yet been through a whole sign-off run.
+
+===================  ===============================  ===============================
+Item                 S-8d11499 (layout dda8745)       Later layout (record Closure)
+===================  ===============================  ===============================
+Top port registers   45.3 ps from the mean at SS,     26.2 ps (82cc30c)
+                     against 30 ps
+Flat timing of       -5.7 ps at SS in one graph of    +23.5 ps after the synchronizer
+``rst_n``            both levels                      was fenced at the pin
+East-west track      85.8%, 78.1% and 72.0% in three  66.9%, 68.5% and 69.9% with the
+usage of the band    zones, against 70%               broadcast repeaters
+Neighbor-state       macros 0, 2 and 7 face away      every macro faces the hub, and
+macro facing         from their logic                 the floorplan check passes
+===================  ===============================  ===============================
