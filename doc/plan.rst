@@ -419,11 +419,12 @@ a buffer.
 Scan ports         Chains                                          Flops a chain
 =================  ==============================================  =============
 ``[2t+1:2t]``      the two chains of tile ``t`` (t = 0 to 7)       1,204 and 1,203
-``[22:16]``        core clock flops of the top                     654 or 655
+``[22:16]``        core clock flops of the top                     692 or 691
 ``[23]``           ``hclk`` flops of the top                       123
 =================  ==============================================  =============
 
-The chain lengths are those of the placed design at commit 38a1052.
+The chain lengths are those of the routed top of commit 82cc30c. The
+longest chain sets a full load at 1,204 shift cycles.
 
 ``test_mode`` bypasses the core reset synchronizer so that ``rst_n``
 controls the core reset directly in test.
@@ -471,29 +472,47 @@ Size
 
 ``CELLS_PER_CYCLE`` is 64: every tile scores a whole beat each cycle, which
 is the largest value the plan allows and the one nearest the tile's
-22,000-cell estimate. The first synthesis (runs/, record Trial synthesis)
-gave the following counts at the slow corner with inferred clock gates.
+22,000-cell estimate. The estimate assumed one-hot level counters over all
+64 cells with an adder tree per level. The RTL keeps 4-bit level codes
+between stages and counts in groups of 16, and it forms the histogram term
+as ``2 * (4096 - sum of min(count(l), 4096/L))``, which equals the sum of
+absolute differences for a complete chunk and needs no sign handling.
+Nothing was added to reach a size.
 
-================  ==========  =============  ==========================================
-Level             Estimate    Synthesized    Main contents
-================  ==========  =============  ==========================================
-``scr_tile``      22,000      10,410         keystream and jump fabrics, Gray decode,
-                                             16 level counts of 64 cells, pattern
-                                             counts, cost; 2,407 flops
-``tuberose_scr``  16,000      13,167         two keystream fabrics, stream registers,
-                                             hub and two broadcast copies, context
-                                             banks, memory control, AHB; about 3,400
-                                             flops
-================  ==========  =============  ==========================================
+Synthesis runs at the slow corner with inferred clock gates and every
+register kept as written. The block total counts eight tiles and the top,
+whose own count leaves out the tiles and the twelve SRAMs. Placed counts
+include the clock trees and every buffer of repair, and leave out fillers
+and decaps.
 
-The tile estimate assumed one-hot level counters over all 64 cells with an
-adder tree per level. The RTL keeps 4-bit level codes between stages and
-counts in groups of 16, and it forms the histogram term as
-``2 * (4096 - sum of min(count(l), 4096/L))``, which equals the sum of
-absolute differences for a complete chunk and needs no sign handling. The
-estimates are therefore corrected to about 10,500 cells a tile and 13,200
-for the top, about 97,000 in all before clock tree, repair and fill. Nothing
-was added to reach a size.
+================  ========  ===============  ===========  ===========
+Level             Estimate  Trial synthesis  Synthesized  Placed
+================  ========  ===============  ===========  ===========
+``scr_tile``      22,000    10,410           10,433       13,149
+``tuberose_scr``  16,000    13,167           16,451       42,845
+Block             192,000   96,447           99,915       148,037
+================  ========  ===============  ===========  ===========
+
+The trial synthesis is that of the record Trial synthesis (tile commit
+b2d13e1, top commit ac4172d). The synthesized and placed counts are those
+of the whole sign-off runs of commit 8d11499, whose layout is that of
+commit dda8745. The routed ECO of commit 82cc30c adds 2,375 hold buffers
+to the top (its ECO report).
+
+The tile keeps its 2,407 flops and ends within 1% of its trial count. The
+top grew by 3,284 cells from the trial synthesis, with 4,964 registers
+against about 3,400, mostly because the band crossings that did not fit a cycle
+at placement were registered (neighbor-state write data, the read path's
+seed, the write-back keystream and the long band crossings). Placement
+then multiplied the top by 2.6, against 1.26 in the tile, mostly with the
+buffers of repair (about 27,400 of 40,500 placed cells at the first
+floorplan, record Top floorplan).
+
+The corrected estimates for this architecture are therefore about 10,400
+cells a tile and 16,500 for the top at synthesis, about 100,000 in all, and
+about 13,100 and 42,800 placed. The sign-off limits plan 44,000 cells for
+the tile and 32,000 for the top, so both synthesized counts stand well
+inside them.
 
 Floorplan
 =========
@@ -516,12 +535,13 @@ is 120 um tall.
 Band zone       x (um)          Contents
 ==============  ==============  ================================================
 West I/O        0 to 45.9       input registers of both streams
-Neighbor state  45.9 to 143.8   neighbor-state macros 0 to 3, two back-to-back
-                                pairs (N and FN), pins facing the channels
+Neighbor state  45.9 to 143.8   neighbor-state macros 0 to 3, each with its
+                                pins facing the hub
 Hub             143.8 to 188.1  ``base``, broadcast copies, cost capture and
                                 selection, control, the hold memory, AHB
                                 registers and synchronizers
-Neighbor state  188.1 to 301.0  neighbor-state macros 4 to 7
+Neighbor state  188.1 to 301.0  neighbor-state macros 4 to 7, each with its
+                                pins facing the hub
 Chunk buffers   301.0 to 394.5  two stacked buffers (93.6 um) facing the
                                 third across one channel
 East I/O        394.5 to 418.5  write-back, neighbor-state update, end of the
@@ -532,30 +552,72 @@ Each macro has a 4 um keep-out on its pin edge and 2 um elsewhere. Stream
 inputs are on the west edge and stream outputs on the east edge, within the
 band's height. AHB-Lite, the clocks, the resets and the test ports are on
 the south edge at the mouths of the channels between the bottom tiles, with
-``clk`` in the center channel. Tiles route signals on M1 to M6 and carry
-their supply pins on M7. The top routes signals on M1 to M7. M8 and M9
-carry only power.
+``clk`` in the center channel. Tiles route signals on M2 to M6 and carry
+their supply pins on M7. The top routes signals on M2 to M7, and M1 holds
+only the cell rails. M8 and M9 carry only power.
+
+As built
+--------
+
+The routed top of commit 82cc30c places the macros as follows, with the
+lower left corner of each in um. The neighbor-state macros stood back to
+back in pairs until commit a818c23, and the outer macro of each pair faced
+away from the hub logic on its pins. Each now has a pin channel of its own
+on the side of the hub.
+
+===============================  =============  ===========  ====================
+Macros                           x (um)         y (um)       Orientation
+===============================  =============  ===========  ====================
+Tiles 0 to 3                     4.896, then    164.625      N
+                                 every 105.12
+Tiles 4 to 7                     4.896, then    4.125        FS
+                                 every 105.12
+Neighbor state 0 to 3            47.88, then    62.64        FN, pins east
+                                 every 23.97
+Hold memory                      160.76         87.84        FN, pins east
+Neighbor state 4 to 7            199.12, then   62.64        N, pins west
+                                 every 27.72
+Chunk buffers 0 and 1            303.0          57.312 and   FN, pins east
+                                                105.168
+Chunk buffer 2                   359.25         81.264       N, pins west
+===============================  =============  ===========  ====================
+
+The two stacked chunk buffers stand about 1 um apart, because the wire into
+the lowest pin of the upper one broke the M4 spacing to the lower one's
+obstruction when they abutted. The core reset synchronizer and its test
+bypass are fenced at the band's edge above the center channel, where
+``rst_n`` enters, so that the pin's wire needs one buffer only. Each
+broadcast from the hub to the tiles takes one planned repeater a tile
+column, and each neighbor-state write data bit one a side of the hub, so
+that a bit crosses a macro zone once. The repeaters and their nets are kept
+from repair.
 
 Clock plan
 ==========
 
-=============================================  ===========  =============================
-Segment at SS                                  Budget (ps)  Measured
-=============================================  ===========  =============================
-Block pin to the tree root in the band         60           not measured alone
-Block pin to each tile clock pin (gate incl.)  240          210.4 to 255.1
-Tile clock pin to any tile flop                250 (350)    246.6
-Block pin to any flop or SRAM clock pin        490 (595)    501.4
-Skew over all flops of the block               70 (100)     95.9
-Port registers                                 30 of mean   45.3 at the top, 6.5 in the
-                                                            tiles
-=============================================  ===========  =============================
+=============================================  ===========  ==================  ==================
+Segment at SS                                  Budget (ps)  dda8745             82cc30c
+=============================================  ===========  ==================  ==================
+Block pin to the tree root in the band         60           not measured alone  not measured alone
+Block pin to each tile clock pin (gate incl.)  240          210.4 to 255.1      218.9 to 245.1
+Tile clock pin to any tile flop                250 (350)    246.6               246.4
+Block pin to any flop or SRAM clock pin        490 (595)    501.4               510.8
+Skew over all flops of the block               70 (100)     95.9                76.6
+Port registers, top                            30 of mean   45.3                26.2
+Port registers, tiles                          30 of mean   6.5                 6.5
+=============================================  ===========  ==================  ==================
 
-The measured figures come from the own clock-tree check of the routed top of
-commit dda8745, in one timing graph with the routed tile under each tile
-instance. The tree uses more of its margins than planned, and the top's
-port registers miss their 30 ps, because the tree builder leaves the west
-input registers early.
+The measured figures come from the own clock-tree check of the routed top
+of each commit, in one timing graph with the routed tile under each tile
+instance, with late arrivals. The tree uses more of its margins than
+planned. At commit dda8745 the top's port registers missed their 30 ps,
+because a clock gate of the west input registers was legalized outside its
+fence, 40 um from its branch buffer. Commit 82cc30c meets it with clock
+gates fenced with their registers, gates sized up on slow branches and a
+buffer ahead of early stream registers after routing (record Closure).
+
+The mean arrivals from which the block's port budgets count are given in
+the integration notes (Tuberose-SCR integration, section Clocks).
 
 The tile ports take their budgets from the mean clock arrival at the tile's
 registers. The hub register reaches a tile input through up to 250 um of
@@ -576,6 +638,32 @@ every 2.16 um, M6 straps every 5.4 um and M7 supply pins every 2.7 um,
 densest where the xor fabrics are. The placement estimate of the tile's
 own drop was 0.41% on each rail (estimate, TT, activity 0.5, no clock
 tree).
+
+As built, the top's grid has the following straps (``VDD`` and ``VSS`` in
+pairs). M7 is kept off the tiles, whose own supply pins lie there, and the
+M8 straps reach them through vias.
+
+=====  ==========  ============  ===============================================
+Layer  Width (um)  Pitch (um)    Use
+=====  ==========  ============  ===============================================
+M1     0.018       0.54          cell rails
+M2     0.018       0.54          cell rails
+M5     0.12        5.4           band straps, and 1.08 over every memory
+M6     0.288       10.8          band straps, and 2.7 over the hold memory
+M7     0.544       10.8          band straps
+M8     2.0         6.25          mesh, east to west
+M9     2.0         6.25          mesh, south to north, the block's supply pins
+=====  ==========  ============  ===============================================
+
+The M8 and M9 pitch is one eighth of the bump pitch. The bumps that the IR
+analysis feeds form a 9 by 5 array at 50 um, centered on the die, with the
+first bump at (9.25, 4.625) um. A bump is ``VDD`` where its column plus
+its row is even, and it feeds the M9 straps of its net under a 16 um pad
+(``scripts/gen_bumps.py`` writes the points into the sign-off
+configuration). The whole sign-off runs of commit 8d11499 measured a static
+drop of 1.52% in the top at 163.4 mW and 0.18% in the tile at 10.16 mW.
+Scaled to 1.25 times the settled write of 126.0 mW, the drops are at most
+1.90% and 0.22%, 2.10% together (record Power).
 
 The kit's SRAM Liberty charges clock energy on every edge whatever the
 enable, so each macro's power is set from the requirement's figures scaled
