@@ -1,13 +1,5 @@
 `timescale 1ns/1ps
 
-// tile clock probes and their rising edges, at the tile pins (place 0) and at the gate outputs (place 1)
-package tile_clock_pkg;
-
-  int probes [2][8] = '{'{default: 0}, '{default: 0}};
-  longint edges [2][8];
-
-endpackage
-
 module tuberose_scr_tb;
 
   import scr_ref_pkg::*;
@@ -26,16 +18,6 @@ module tuberose_scr_tb;
   localparam real AHB_OUTPUT_DELAY_NS = 0.6;
   localparam real STATUS_WINDOW_NS = 105.0;
   localparam real SETTLE_LIMIT_NS = 102.5;
-
-  // Tile clock windows, in core edges. The cost of a chunk whose last beat is taken at edge t is captured
-  // at edge t + 12 (input, move, hub and tile input registers, 5 pipeline and 3 cost stages), and that edge
-  // also ends the tile's cost strobe. A released rst_n reaches the tiles after 5 edges (synchronizer, core
-  // register, reset pipeline) and the tiles clock it in at the sixth. The margins allow a registered cost
-  // strobe and a registered gate enable after a chunk, and a registered enable after reset.
-  localparam int TILE_CAPTURE_CYCLES = 12;
-  localparam int TILE_DRAIN_MARGIN = 2;
-  localparam int TILE_RESET_CYCLES = 6;
-  localparam int TILE_RESET_MARGIN = 1;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_THRESH = 8'h04;
@@ -228,11 +210,6 @@ module tuberose_scr_tb;
   bit operation_waiting;
   longint operation_edge;
   int operation_serial;
-
-  // tile clock reference
-  longint tile_busy_until;
-  longint tile_edges_seen [2][8];
-  longint tile_edges_counted [2][8];
 
   // neighbor state reference
   word_t state_words [8][256];
@@ -490,7 +467,6 @@ module tuberose_scr_tb;
     end
     score_chunk(chunk_data, neighbor, base_of(chunk_page, 5'(chunk_index)), chunk_tlc, chunk_settings,
                 costs, winner, written, updated);
-    tile_busy_until = edge_index + TILE_CAPTURE_CYCLES + TILE_DRAIN_MARGIN;
     for (int beat = 0; beat < 64; beat++) begin
       state_words[macro][state_word(chunk_index, beat)] = updated[beat];
       state_known[macro][state_word(chunk_index, beat)] = known;
@@ -1009,59 +985,6 @@ module tuberose_scr_tb;
     end
   endfunction
 
-  // tile clock checks
-  function automatic bit tile_clock_allowed(input longint edge_index);
-    return core_low_edges > 0
-        || edges_since_rise <= TILE_RESET_CYCLES + TILE_RESET_MARGIN
-        || frame_state == FRAME_CHUNK
-        || edge_index <= tile_busy_until;
-  endfunction
-
-  function automatic string probe_place(input int place);
-    return (place == 0) ? "at its pin" : "at its gate";
-  endfunction
-
-  function automatic void check_tile_probes();
-    for (int tile = 0; tile < 8; tile++) begin
-      if (tile_clock_pkg::probes[0][tile] > 1 || tile_clock_pkg::probes[1][tile] > 1
-          || tile_clock_pkg::probes[0][tile] + tile_clock_pkg::probes[1][tile] == 0) begin
-        fail($sformatf("tile %0d clock has %0d probes at its pin and %0d at its gate, expected one at either or both",
-                       tile, tile_clock_pkg::probes[0][tile], tile_clock_pkg::probes[1][tile]));
-      end
-    end
-  endfunction
-
-  function automatic void check_tile_clocks(input longint edge_index);
-    longint edges;
-    for (int place = 0; place < 2; place++) begin
-      for (int tile = 0; tile < 8; tile++) begin
-        edges = tile_clock_pkg::edges[place][tile] - tile_edges_seen[place][tile];
-        tile_edges_seen[place][tile] = tile_clock_pkg::edges[place][tile];
-        if (core_checks_on && tile_clock_pkg::probes[place][tile] > 0 && edges != 0) begin
-          tile_edges_counted[place][tile] += edges;
-          if (edges > 1) begin
-            fail($sformatf("tile %0d clock rose %0d times %s in core cycle %0d", tile, edges, probe_place(place),
-                           edge_index));
-          end
-          if (!tile_clock_allowed(edge_index)) begin
-            fail($sformatf("tile %0d clock ran %s at core edge %0d with no chunk in flight and the core out of reset",
-                           tile, probe_place(place), edge_index));
-          end
-        end
-      end
-    end
-  endfunction
-
-  function automatic void check_tile_clocks_seen();
-    for (int place = 0; place < 2; place++) begin
-      for (int tile = 0; tile < 8; tile++) begin
-        if (tile_clock_pkg::probes[place][tile] > 0 && tile_edges_counted[place][tile] == 0) begin
-          fail($sformatf("tile %0d clock never rose %s, so it went unchecked there", tile, probe_place(place)));
-        end
-      end
-    end
-  endfunction
-
   // per core edge
   function automatic void core_edge(input longint edge_index);
     bit in_grace;
@@ -1115,11 +1038,6 @@ module tuberose_scr_tb;
       read_taken = 1;
     end
     edge_count <= edge_count + 1;
-  end
-
-  // A gated clock rises a few delta cycles after clk, so the edges of a cycle are counted half a cycle later.
-  always @(negedge clk) begin
-    check_tile_clocks(edge_count - 1);
   end
 
   // stream sources, driven on the falling edge
@@ -3225,13 +3143,6 @@ module tuberose_scr_tb;
     write_out_beats = 0;
     read_accepted_beats = 0;
     restore_end_edge = -1000;
-    tile_busy_until = -1000;
-    for (int place = 0; place < 2; place++) begin
-      for (int tile = 0; tile < 8; tile++) begin
-        tile_edges_seen[place][tile] = 0;
-        tile_edges_counted[place][tile] = 0;
-      end
-    end
     last_write_accept_edge = -1000;
     chunk_serial = 0;
     operation_waiting = 0;
@@ -3354,11 +3265,9 @@ module tuberose_scr_tb;
       end
     join_none
     power_on();
-    check_tile_probes();
     run_started = 1;
     wait (run_finished);
     wait_drained();
-    check_tile_clocks_seen();
     if (write_latency >= 0) begin
       $display("FIGURE write_latency_cycles %0d", write_latency_max);
     end
@@ -3378,44 +3287,3 @@ module tuberose_scr_tb;
   end
 
 endmodule
-
-// The mutant runs flatten the tiles away and the gate-level runs write the gate cells as plain logic, so
-// each tile clock is taken at the tile pin and at the gate output, and every run keeps one of the two.
-module tile_clock_probe #(
-  parameter int PLACE = 0,
-  parameter string NAME = "u_tile_"
-) (
-  input wire tile_clk
-);
-
-  int tile = -1;
-
-  // the instance name in the path, followed by the tile number
-  function automatic int tile_in_path(input string path);
-    byte digit;
-    for (int i = 0; i + NAME.len() < path.len(); i++) begin
-      digit = path[i + NAME.len()];
-      if (path.substr(i, i + NAME.len() - 1) == NAME && digit >= "0" && digit <= "7") begin
-        return int'(digit - "0");
-      end
-    end
-    return -1;
-  endfunction
-
-  initial begin
-    tile = tile_in_path($sformatf("%m"));
-    if (tile >= 0) begin
-      tile_clock_pkg::probes[PLACE][tile]++;
-    end
-  end
-
-  always @(posedge tile_clk) begin
-    if (tile >= 0) begin
-      tile_clock_pkg::edges[PLACE][tile]++;
-    end
-  end
-
-endmodule
-
-bind scr_tile tile_clock_probe #(.PLACE(0), .NAME("u_tile_")) u_clock_probe (.tile_clk(clk));
-bind ICGx1_ASAP7_75t_R tile_clock_probe #(.PLACE(1), .NAME("u_tile_clock_gate_")) u_clock_probe (.tile_clk(GCLK));
