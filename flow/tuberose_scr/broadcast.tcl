@@ -3,7 +3,8 @@
 # that column, so that each bit crosses a macro zone once. Left to repair, every bit split into an upper
 # and a lower branch beside the hub register and crossed the zone twice, 372 of the 2,963 wires at the
 # neighbor-state zone's worst cut. The buffers and their nets are kept from repair, which would merge
-# them back into one tree.
+# them back into one tree. The nets are released before the clock tree, so that the later repairs mend
+# their slew (up to 0.65 ns against 0.32 when held to the end).
 set block [ord::get_db_block]
 set broadcast_cell BUFx6f_ASAP7_75t_L
 

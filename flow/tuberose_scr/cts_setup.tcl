@@ -106,3 +106,19 @@ foreach iterm [[lindex $reset_buffer 0] getITerms] {
   }
 }
 detailed_placement
+
+# the planned broadcast nets, held through placement, are left to repair from here on
+set released 0
+foreach inst [$block getInsts] {
+  if {![string match broadcast_column* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 0
+      incr released
+    }
+  }
+}
+if {$released == 0} {
+  utl::error FLW 54 "no broadcast buffer found"
+}
+utl::info FLW 55 "$released broadcast nets released to repair"
