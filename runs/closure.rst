@@ -106,6 +106,15 @@ Tile column repeaters       72.3%        72.5%         67.5%         fail
 Write data side repeaters   66.9%        68.5%         69.9%         pass
 ==========================  ===========  ============  ============  =========
 
+Held to the end, the planned nets were kept from slew repair too, and
+the first whole sign-off run of this design (commit ``1c1545d``) failed its
+electrical check on 168 tile input pins (``u_tile_3/in_nbr[93]`` at
+0.628 ns against 0.319 ns at SS). The nets are now held through placement
+only and released before the clock tree (``cts_setup.tcl``), so that the
+later repairs mend their slew. The placed top, and with it the route
+check, is unchanged by that, and the routed top has no slew, capacitance
+or fanout violation (commit ``0f6d155``).
+
 The route check counts every horizontal guide box across a cut, the
 one-gcell boxes of via stacks at pins too, which the analysis puts at 12 to
 16 points of each zone. The check was left as it is. The chunk zone passes
@@ -121,6 +130,21 @@ pins are placed (macros 0, 2 and 7). Every neighbor-state macro now faces
 the hub with its own pin channel, in the same zones of the same outline
 (``outline.tcl``). The floorplan check of the placed top passes all nine
 items, macro facing included.
+
+Mutant 14 of the top
+====================
+
+Mutant 14 holds the tile clock gates open. A testbench check was written
+that counts the rising edges of each gated tile clock and fails on one
+outside the windows in which the specification's tile clock gate rule
+opens the gate. It reached the clocks by binding a probe into the tile and
+the clock gate cell, and it killed the mutant (top 29 of 30 mutants, 20 of
+20 in control logic, every run passing on the unmutated design). The
+sign-off's design check then failed on it (``bench/inside``: the bench may
+not reach inside the design), so the check was taken out again (commit
+``28ce20c``). The tile clocks reach no port, so no check at the ports can
+see the mutant, and it stays among the survivors argued in the README. An
+assertion in the RTL, which the sign-off allows, was not tried.
 
 What was not done
 =================
