@@ -203,3 +203,4 @@ $(TOP_VIEWS)/tuberose_scr_%.lib: $(call top_hashes,$(TOP_RESULTS)/6_final.odb $(
 	  VIEW_CORNER=$* VIEW_LIBERTY="$(top_view_liberty_$*)" VIEW_LIB=$@ \
 	  $(layout_script) flow/tuberose_scr/views.tcl > $(TOP_VIEWS)/tuberose_scr_$*.log
 	test -s $@
+include flow/tuberose_scr/analysis.mk
