@@ -56,6 +56,8 @@ The records, one for each run that decided something:
 * Routed ECO
 * Hand-over
 * Power
+* Top zone usage
+* Closure
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the
