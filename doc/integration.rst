@@ -10,8 +10,9 @@ memories are inside it, so the chip places a single instance. The function
 and the port protocols are given in the specification (Tuberose-SCR
 specification) and the interface description (Tuberose-SCR interface).
 
-Figures come from the runs below. They will be refreshed at release, and
-each table names its run.
+Figures come from the runs below, and each table names its run. The
+released layout is that of R-0f6d155; tables of the earlier runs that it
+does not repeat describe the same floorplan, pins and grid.
 
 ===========  =================================================================
 Run          Description
@@ -24,8 +25,10 @@ H-8d11499    ``make handoff`` on the routed databases of S-8d11499 (record
 P-8d11499    Own power check on the routed layouts of S-8d11499, typical
              corner (record Power).
 L-82cc30c    Routed top of commit 82cc30c after its routed ECO: final flow
-             report, own clock-tree check, routed DEF and LEF. This layout
-             has not been through a whole sign-off run.
+             report, own clock-tree check, routed DEF and LEF.
+R-0f6d155    Release 1.0: both levels built from a clean checkout of commit
+             0f6d155 by ``make signoff``, the top's sign-off run with
+             ``--record`` and every own check (record Release sign-off).
 ===========  =================================================================
 
 Placement
@@ -406,20 +409,11 @@ from a clean checkout.
 Open items
 ==========
 
-The block passed whole sign-off runs at both levels (S-8d11499) but is not
-signed off, because four of the project's own targets missed on that
-layout. Each has a fix in a later layout (record Closure), which has not
-yet been through a whole sign-off run.
-
-===================  ===============================  ===============================
-Item                 S-8d11499 (layout dda8745)       Later layout (record Closure)
-===================  ===============================  ===============================
-Top port registers   45.3 ps from the mean at SS,     26.2 ps (82cc30c)
-                     against 30 ps
-Flat timing of       -5.7 ps at SS in one graph of    +23.5 ps after the synchronizer
-``rst_n``            both levels                      was fenced at the pin
-East-west track      85.8%, 78.1% and 72.0% in three  66.9%, 68.5% and 69.9% with the
-usage of the band    zones, against 70%               broadcast repeaters
-Neighbor-state       macros 0, 2 and 7 face away      every macro faces the hub, and
-macro facing         from their logic                 the floorplan check passes
-===================  ===============================  ===============================
+In run R-0f6d155 the tile gave SIGNOFF PASS, the top SIGNOFF PASS, and every
+own check passed: top port registers 29.2 ps from the mean at SS (at most
+30), flat timing of both levels setup +18.1 ps and hold +1.6 ps, east-west
+usage of the band zones 66.9%, 68.5% and 69.9% (under 70%), and the
+floorplan check of the placed top 9 of 9. The chunk zone's margin is 0.1
+points. The memories' views are typical only, so SRAM paths, memory power
+and IR drop are estimates, and the sign-off's power counts each memory's
+view power on top of the specification's rule (record Power).

@@ -25,6 +25,12 @@ top place 4       8d11499  detailed pl.   +44.4 (i)   0         n/a         n/a 
 tile route 3      fc0b945  final          +32.7       0         +10.9       n/r        0    2,130
 top route 4       fc0b945  final (viii)   +21.6       0         +10.2       n/r        0    n/r
 top route 5       fc0b945  ECO (ix)       -16.0       n/r       +8.4        n/r        0    n/r
+top route 6       a87a24f  final          -10.9       -0.02     +9.0        n/r        0    n/r
+top route 7       891a9bf  final          +32.1       0         +6.5        n/r        0    n/r
+top route 8       82cc30c  ECO            +32.0       0         +14.5       n/r        0    n/r
+top route 9       0f6d155  ECO            +18.1       0         +12.8       n/r        0    n/r
+tile release      0f6d155  final          +37.6 (iv)  0         +6.5 (iv)   n/r        0    2,102
+top release       0f6d155  final          +12.3 (iv)  0         +12.2 (iv)  n/r        0    5,208
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -58,6 +64,7 @@ The records, one for each run that decided something:
 * Power
 * Top zone usage
 * Closure
+* Release sign-off
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the

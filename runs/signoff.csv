@@ -31,16 +31,16 @@ tuberose_scr,bench_workload_end_ns,4510.5
 tuberose_scr,bench_workload_start_ns,1439.5
 tuberose_scr,bench_write_cells_per_cycle,64
 tuberose_scr,bench_write_latency_cycles,18
-tuberose_scr,cell_area_um2,5187.64
+tuberose_scr,cell_area_um2,5208.34
 tuberose_scr,core_area_um2,46666.9
 tuberose_scr,die_area_um2,87571.1
 tuberose_scr,excepted_endpoints,246
 tuberose_scr,exceptions,9
-tuberose_scr,hold_slack_ns,0.006716
+tuberose_scr,hold_slack_ns,0.012232
 tuberose_scr,max_delays_ns,1
 tuberose_scr,period_ns,1
-tuberose_scr,power_mw,163.399
-tuberose_scr,setup_slack_ns,0.028161
+tuberose_scr,power_mw,165.41
+tuberose_scr,setup_slack_ns,0.012255
 tuberose_scr,synth_cells,16451
 tuberose_scr,timed_endpoints,33779
-tuberose_scr,wire_length_um,1.14897e+06
+tuberose_scr,wire_length_um,1.2059e+06

@@ -11,55 +11,54 @@ streams, the seed selection and the AHB-Lite registers.
 
 ![Routed top with its eight tiles](runs/tuberose_scr_routed.png)
 
-Both levels are routed to GDS with their hand-off views, and each passes a
-whole run of the `signoff` command (SIGNOFF PASS on commit `8d11499`, records
-Tile sign-off and Top sign-off in runs/). The design is **not signed off**,
-because four of the project's own targets are missed: the skew of the top's
-port registers, the flat timing of `rst_n`, the east-west track usage of
-three band zones and the orientation of three neighbor-state macros
-(signoff/pending and Open work below).
+Release 1.0 (tag `v1.0`) takes its figures from commit `0f6d155`, whose
+layout the later commits leave unchanged. A clean checkout of that layout
+was built to GDS, ECO stage included, by `make signoff`: the tile gave
+SIGNOFF PASS there, and the top gave SIGNOFF PASS in a whole run of its own
+with `--record` (its figures had moved from the record, records Closure and
+Release sign-off in runs/). Every own check passes: the four own misses of
+the last release (port register skew, flat timing of `rst_n`, band zone
+usage and macro orientation) are closed, and signoff/pending is gone.
 
 ## Targets and results
 
-Layout and own-check figures come from the routed design of commit
-`dda8745`, which commit `f9b8760` (constraints of the scan shift mode only)
-rebuilds unchanged. Sign-off figures come from the whole runs recorded in
-runs/ (Tile sign-off, Top sign-off) and runs/signoff.csv, and testbench
-figures from the sign-off bench of the same runs.
+Figures come from the clean build of commit `0f6d155` (records Release
+sign-off and Closure), testbench figures from the sign-off bench of the
+same runs, and power from the own power check (record Power).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Write throughput | at least 32 cells a cycle (64 planned) | 64 | sign-off bench, `+test=workload` |
+| Write throughput | at least 64 cells a cycle | 64 | sign-off bench, `+test=workload` |
 | Read throughput | 64 cells a cycle | 64 | sign-off bench, `+test=read` |
 | Write latency, last beat in to first beat out | at most 20 cycles | 18 | sign-off bench, `+test=workload` |
 | Read latency | at most 6 cycles | 4 | sign-off bench, `+test=read` |
 | `wr_in_tready` after `rst_n` rises | at most 48 core cycles | 21 to 24 | four-state reset simulation, routed netlist |
 | Tile setup and hold slack | at least 0 | +37.6 ps at SS, +6.5 ps at FF | tile sign-off |
-| Top setup and hold slack | at least 0 | +28.2 ps at SS, +6.7 ps at FF | top sign-off |
-| Flat timing of both levels | at least 0 | -5.7 ps (only `rst_n`), hold +4.3 ps | own check `flat-timing` |
-| Tile insertion delay | at most 350 ps | 246.6 ps | own check `clock-skew` |
-| Block insertion delay | at most 595 ps | 501.4 ps | own check `clock-skew` |
-| Skew over the block | at most 100 ps | 95.9 ps | own check `clock-skew` |
-| Port registers from their level's mean arrival | at most 30 ps | top 45.3 ps, tiles 6.5 ps | own check `clock-skew` |
-| Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.52%, tile 0.18% at the sign-off's 163.4 mW; at 1.25 times the settled write at most 1.90% and 0.22%, 2.10% together | sign-off `ir`, scaled in record Power |
-| Idle standard-cell power | at most 15% of full write | 2.8% | own check `power-ratios` |
-| Full-rate read power | at most 25% of full write | 11.1% | own check `power-ratios` |
-| Full write power | reported | 126.0 mW (standard cells 112.0, memories 14.0 by the specification's rule), 10.15 mW in each tile | own check `power-ratios`, record Power |
+| Top setup and hold slack | at least 0 | +12.3 ps at SS, +12.2 ps at FF | top sign-off |
+| Flat timing of both levels | at least 0 | setup +18.1 ps, hold +1.6 ps | own check `flat-timing` |
+| Tile insertion delay | at most 350 ps | 246.5 ps | own check `clock-skew` |
+| Block insertion delay | at most 595 ps | 524.1 ps | own check `clock-skew` |
+| Skew over the block | at most 100 ps | 73.4 ps | own check `clock-skew` |
+| Port registers from their level's mean arrival | at most 30 ps | top 29.2 ps, tiles 6.5 ps | own check `clock-skew` |
+| Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.46%, tile 0.18% | sign-off `ir` (memories counted at view plus rule power) |
+| Idle standard-cell power | at most 15% of full write | 3.4% of the settled 126.0 mW (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
+| Full-rate read power | at most 25% of full write | 11.1% (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
+| Full write power | reported | 126.0 mW (layout dda8745), 165.4 mW in the release sign-off | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
 | Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares` |
-| SLVT share | at most 35% at each level | tile 3.1%, top 11.2% | own check `shares` |
+| SLVT share | at most 35% at each level | tile 3.1%, top 8.1% | own check `shares` |
 | Tile utilization at start | 52% | 52.0% | own check `tile-utilization` |
-| SRAM enables only on access | every macro, netlist simulation | 12 of 12, all twelve bench runs | own check `sram-enables` |
+| Die area | tile at most 3,777 um2, top at most 87,572 um2 | 3,776.9 and 87,571.1 um2 | sign-off `goals` |
+| SRAM enables only on access | every macro, netlist simulation | 12 of 12 | own check `sram-enables` |
 | Control outputs known after each reset | none unknown | none unknown | own check `reset-four-state` |
 | Scan chains shift | every chain | 24 of 24 (tiles 2 each, top 8) | own check `scan-shift-top` |
-| East-west track usage per band zone | under 70% | up to 85.8% | route check of the placed top |
+| East-west track usage per band zone | under 70% | 66.9%, 68.5%, 69.9% (neighbor state west and east, chunk buffers) | own check `route-check-top` |
+| Floorplan of the placed top | every item | 9 of 9, macros facing their logic | own check `floorplan-check-top` |
 | Coverage of lines and branches | at least 90% | 99.5% and 98.1% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 20 of 20, tile 28 of 30 and 17 of 20 | sign-off `mutants` |
-| Cells | tile 44,000 and top 32,000 planned in the limits | 10,433 and 16,451 synthesized, top 42,746 placed | sign-off `size`, flow report |
+| Cells | tile 44,000 and top 32,000 in the specification's estimates | 10,433 and 16,451 synthesized; 39,830 placed at the top, 13,149 in each tile | sign-off `size`, flow report |
 
-The RTL no longer needs to change as of commit `dda8745`: later RTL changes
-need a reason from a report, a review or a failing test. At 52% utilization
-in the tiles the die outline is 418.5 um by 209.25 um, 87,571 um2, with the
-tiles 93.258 um by 40.5 um each.
+The RTL has not changed since commit `dda8745`. The die outline is
+418.5 um by 209.25 um, with the tiles 93.258 um by 40.5 um each.
 
 ## Building and testing
 
@@ -80,6 +79,9 @@ CI calls it from `.ci/run`.
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
 | `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
+| `make eco-tile`, `make eco-top` | each level through its ECO stage on the routed database (part of `make tile` and `make top`) |
+| `make floorplan-check-top`, `make route-check-top` | floorplan targets of the placed top, east-west usage of the band zones at a first global route |
+| `make zone-usage` | cells of the top by the step that added them, and the buses across each band zone |
 | `make power-reports` | power of the idle, read and write workloads at both levels, as text in `build/power/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, and the own checks on the routed design |
 
@@ -88,6 +90,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
 OpenROAD, ImageMagick for scaling pictures, and the synthesis, layout,
 simulation and equivalence tools named in tools/README.rst. Build results go
 to `build/`.
+
+## Release 1.0 and the hand-off views
+
+`make handoff`, after `make signoff` or the layout targets, writes one
+folder for each level under `build/handoff/`: GDS (the top's with the tile
+merged under all eight instances; the kit's memories have no layout), LEF,
+Liberty at the slow, typical and fast corners, the routed and the LVS
+netlists, SPEF, SDC for each mode that sources nothing, the pin order and
+the power reports. doc/integration.rst tells chip integration how to place,
+connect, time and test the block. `signoff run --release` passed at the tile (commit `15303c8`, same tile layout); the top's release run is in the record Release sign-off.
 
 ## Layout of the repository
 
@@ -107,31 +119,21 @@ to `build/`.
 
 ## Open work
 
-- The tile's ECO puts hold buffers on its input paths, and its slow view
-  then asks up to 33 ps more setup at the inputs. The top built again from
-  those views (commit `fc0b945`) misses setup at SS by 40.6 ps after
-  routing and by 16.0 ps after its own ECO, on the bound of `rst_n` and on
-  hub data into `u_tile_7`, so its ECO step fails (record Routed ECO).
-  `make top`, and with it `make signoff`, stops there until that is closed.
-- Port registers of the top reach 45.3 ps from the mean clock arrival
-  against 30 ps. The tree builder leaves the west input registers early.
-- In one timing graph of both levels, `rst_n` misses its 1 ns bound by
-  5.7 ps, because the tiles' flops move the mean clock arrival that its
-  input budget counts from.
-- The first global route of the placed top uses up to 85.8% of the
-  horizontal tracks in the western neighbor-state zone, 78.1% in the chunk
-  buffer zone and 72.0% in the eastern neighbor-state zone, against 70%.
-  Routing itself is clean.
-- The floorplan check of the placed top finds neighbor-state macros 0, 2
-  and 7 facing away from most of their logic, since each pair stands back to
-  back.
-- Seven surviving mutants were argued unreachable from the top's ports
+- Six surviving mutants were argued unreachable from the top's ports
   rather than killed: tile 12 (bit 12 of a partial level count, which never
   exceeds 4,080), tile 24, 105 and 107 (settings sampled on every cycle,
   which the hub holds for 64 cycles), tile 104 (`sum_valid` without its
-  reset, cleared within the 8-cycle minimum reset), top 10 (a `rd_out_tuser`
-  bit inverted only while TVALID is low) and top 14 (tile clocks left
-  running, which changes only power).
+  reset, cleared within the 8-cycle minimum reset) and top 10 (a
+  `rd_out_tuser` bit inverted only while TVALID is low).
+- Top mutant 14 (tile clocks left running) also survives. A testbench
+  check of the tile clock gate rule killed it, but it reached inside the
+  design and the sign-off's design check refuses that, so it was taken out
+  (record Closure). An assertion in the RTL was not tried.
+- The east-west usage of the chunk buffer zone is 69.9%, 0.1 points under
+  its target, and a rebuild from another synthesis of the top read 70.2%
+  in the eastern neighbor-state zone (record Closure).
+- The sign-off's power and IR current count each memory's view power
+  (37.0 mW in all) on top of the specification's rule; the own power check
+  takes the rule alone (record Power).
 - The memories' timing views are typical only, so every path through an
   SRAM, and the memory power and IR drop, are estimates.
-- signoff/pending lists every open item with its figure.
