@@ -41,7 +41,7 @@ same runs, and power from the own power check (record Power).
 | Skew over the block | at most 100 ps | 73.4 ps | own check `clock-skew` |
 | Port registers from their level's mean arrival | at most 30 ps | top 29.2 ps, tiles 6.5 ps | own check `clock-skew` |
 | Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.46%, tile 0.18% | sign-off `ir` (memories counted at view plus rule power) |
-| Idle standard-cell power | at most 15% of full write | 3.4% of the settled 126.0 mW (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
+| Idle standard-cell power | at most 15% of full write | 2.8% of the settled 126.0 mW (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
 | Full-rate read power | at most 25% of full write | 11.1% (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
 | Full write power | reported | 126.0 mW (layout dda8745), 165.4 mW in the release sign-off | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
 | Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares` |
