@@ -41,9 +41,9 @@ same runs, and power from the own power check (record Power).
 | Skew over the block | at most 100 ps | 73.4 ps | own check `clock-skew` |
 | Port registers from their level's mean arrival | at most 30 ps | top 29.2 ps, tiles 6.5 ps | own check `clock-skew` |
 | Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.46%, tile 0.18% | sign-off `ir` (memories counted at view plus rule power) |
-| Idle standard-cell power | at most 15% of full write | 2.8% of the settled 126.0 mW (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
-| Full-rate read power | at most 25% of full write | 11.1% (layout dda8745); not run on the release build | own check `power-ratios`, record Power |
-| Full write power | reported | 126.0 mW (layout dda8745), 165.4 mW in the release sign-off | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
+| Idle standard-cell power | at most 15% of full write | 2.7% | own check `power-ratios` |
+| Full-rate read power | at most 25% of full write | 11.1% | own check `power-ratios` |
+| Full write power | reported | 128.0 mW (standard cells 114.0, memories 14.0 by the rule), 165.4 mW in the sign-off | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
 | Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares` |
 | SLVT share | at most 35% at each level | tile 3.1%, top 8.1% | own check `shares` |
 | Tile utilization at start | 52% | 52.0% | own check `tile-utilization` |
@@ -99,7 +99,7 @@ merged under all eight instances; the kit's memories have no layout), LEF,
 Liberty at the slow, typical and fast corners, the routed and the LVS
 netlists, SPEF, SDC for each mode that sources nothing, the pin order and
 the power reports. doc/integration.rst tells chip integration how to place,
-connect, time and test the block. `signoff run --release` passed at the tile (commit `15303c8`, same tile layout); the top's release run is in the record Release sign-off.
+connect, time and test the block. `signoff run --release` gave SIGNOFF PASS at the top (29 passed) on the release build, and at the tile on commit `15303c8`, whose tile layout is the same. `make handoff` was not run on the release build.
 
 ## Layout of the repository
 
