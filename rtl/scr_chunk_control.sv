@@ -169,6 +169,13 @@ module scr_chunk_control (
       chunk_done |-> (slot_busy & chunk_done_slot) != 3'b000 && macro_busy[done_macro])
     else $error("write-back finished for a chunk that was not in flight");
 
+  // the tile clock gate rule: closed once no chunk is in the tiles and the released reset has
+  // passed the reset pipeline (three stages) and reached the tiles
+  tile_clocks_stop: assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1)
+      rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && !head_present && tile_chunks == 2'd0
+      |-> !tile_clock_enable)
+    else $error("tile clocks running with no chunk in the tiles");
+
   tile_chunks_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
       !(cost_valid && tile_chunks == 2'd0) && tile_chunks != 2'd3)
     else $error("cost strobe without a chunk in the tiles");
