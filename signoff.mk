@@ -4,8 +4,9 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES)
 SIGNOFF_PARTS = signoff-build signoff-tile signoff-top own-checks
+# activity is no check: it simulates the routed netlists for the power check that follows it
 OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing clock-skew shares tile-utilization bump-sources \
-  sram-enables reset-four-state power-ratios floorplan-check-top route-check-top
+  sram-enables reset-four-state activity power-ratios floorplan-check-top route-check-top
 ROUTED = SCAN_STAGE=6_final CHECK_TOP_STAGE=6_final SIM_STAGE=routed
 
 .PHONY: signoff $(SIGNOFF_PARTS)
