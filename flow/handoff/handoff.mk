@@ -12,6 +12,11 @@ HANDOFF_SCRIPTS = flow/handoff
 handoff_sessions = $(HANDOFF_CORNERS) joint
 handoff_session_corners = $(if $(filter joint,$(1)),$(HANDOFF_CORNERS),$(1))
 
+# The project's constraints take the register nearest the mean clock arrival at the corners that the session
+# loads, so the hand-over has a file for a session of both corners (LEVEL.MODE.sdc) and one for a session of
+# each corner alone (LEVEL.MODE.CORNER.sdc): $(call handoff_sdc,LEVEL,MODE,SESSION)
+handoff_sdc = $(HANDOFF)/$(1)/$(1).$(2)$(if $(filter joint,$(3)),,.$(3)).sdc
+
 # the handed-over constraints must time each level within this of the project's own, in ps
 HANDOFF_SDC_TOLERANCE = 0.5
 
@@ -33,7 +38,8 @@ handoff_models_scr_tile =
 handoff_models_tuberose_scr = $(TILE_VIEWS)/scr_tile_slow.lib $(TILE_VIEWS)/scr_tile_fast.lib
 
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .lvs.v .spef \
-  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(handoff_sessions),$(call handoff_sdc,$(1),$(mode),$(session)))) \
   $(HANDOFF)/$(1)/pin_order.csv $(HANDOFF)/$(1)/README.txt
 handoff_timing = LAYOUT_DB=$(handoff_results_$(1))/6_final.odb HANDOFF_SPEF=$(handoff_results_$(1))/6_final.spef \
   SLOW_LIBERTY="$(handoff_slow_$(1))" FAST_LIBERTY="$(handoff_fast_$(1))"
@@ -82,17 +88,8 @@ $(HANDOFF)/$(1)/pin_order.csv: $(handoff_results_$(1))/6_final.odb $(HANDOFF_SCR
 	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
 	LAYOUT_DB=$$< PIN_ORDER=$$@ $$(layout_script) $(HANDOFF_SCRIPTS)/pin_order.tcl > $(HANDOFF_CHECKS)/$(1).pins.log 2>&1
 
-# constraints that stand alone, and their timing against the project's own in a fresh session each
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(handoff_constraints_$(1)) $(handoff_results_$(1))/6_final.odb \
-  $(handoff_results_$(1))/6_final.spef $(handoff_models_$(1)) $(HANDOFF_SCRIPTS)/load.tcl \
-  $(HANDOFF_SCRIPTS)/standalone_sdc.tcl
-	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
-	@echo "standalone constraints: $(1) $$*, log in $(HANDOFF_CHECKS)/$(1).$$*.sdc.log"
-	@$$(call handoff_timing,$(1)) HANDOFF_CORNERS="slow fast" LAYOUT_SDC=$$< HANDOFF_SDC=$$@ \
-	  $$(layout_script) $(HANDOFF_SCRIPTS)/standalone_sdc.tcl > $(HANDOFF_CHECKS)/$(1).$$*.sdc.log 2>&1 \
-	  || (tail -5 $(HANDOFF_CHECKS)/$(1).$$*.sdc.log; false)
-	grep '^reference ' $(HANDOFF_CHECKS)/$(1).$$*.sdc.log
-
+# constraints that stand alone are written in define handoff_constraints below, and timed against the
+# project's own in a fresh session each
 $(HANDOFF_CHECKS)/$(1).sdc.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(handoff_sessions), \
   $(HANDOFF_CHECKS)/$(1).$(mode).$(session).own.txt $(HANDOFF_CHECKS)/$(1).$(mode).$(session).handed.txt)) \
   scripts/check_handoff_sdc.py
@@ -104,6 +101,22 @@ $(HANDOFF_CHECKS)/$(1).sdc.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach sessio
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# constraints that stand alone for one level, mode and session, written in a session of the same corners
+# as the session that times them: $(call handoff_constraints,LEVEL,MODE,SESSION)
+define handoff_constraints
+$(call handoff_sdc,$(1),$(2),$(3)): constraints/$(1).$(2).sdc $(handoff_constraints_$(1)) \
+  $(handoff_results_$(1))/6_final.odb $(handoff_results_$(1))/6_final.spef $(handoff_models_$(1)) \
+  $(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/standalone_sdc.tcl
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
+	@echo "standalone constraints: $(1) $(2) $(3), log in $(HANDOFF_CHECKS)/$(1).$(2).$(3).sdc.log"
+	@$$(call handoff_timing,$(1)) HANDOFF_CORNERS="$(call handoff_session_corners,$(3))" LAYOUT_SDC=$$< \
+	  HANDOFF_SDC=$$@ $$(layout_script) $(HANDOFF_SCRIPTS)/standalone_sdc.tcl \
+	  > $(HANDOFF_CHECKS)/$(1).$(2).$(3).sdc.log 2>&1 || (tail -5 $(HANDOFF_CHECKS)/$(1).$(2).$(3).sdc.log; false)
+	grep '^reference ' $(HANDOFF_CHECKS)/$(1).$(2).$(3).sdc.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach session,$(handoff_sessions), \
+  $(eval $(call handoff_constraints,$(level),$(mode),$(session))))))
+
 # worst slack of one level and mode in one session: $(call handoff_slack,LEVEL,MODE,SESSION)
 define handoff_slack
 $(HANDOFF_CHECKS)/$(1).$(2).$(3).own.txt: constraints/$(1).$(2).sdc $(handoff_constraints_$(1)) \
@@ -114,7 +127,7 @@ $(HANDOFF_CHECKS)/$(1).$(2).$(3).own.txt: constraints/$(1).$(2).sdc $(handoff_co
 	@$$(call handoff_timing,$(1)) HANDOFF_CORNERS="$(call handoff_session_corners,$(3))" HANDOFF_MODE=$(2) \
 	  HANDOFF_OWN_SDC=1 LAYOUT_SDC=$$< HANDOFF_REPORT=$$@ $$(layout_script) $(HANDOFF_SCRIPTS)/slack.tcl \
 	  > $$(@:.txt=.log) 2>&1 || (tail -5 $$(@:.txt=.log); false)
-$(HANDOFF_CHECKS)/$(1).$(2).$(3).handed.txt: $(HANDOFF)/$(1)/$(1).$(2).sdc \
+$(HANDOFF_CHECKS)/$(1).$(2).$(3).handed.txt: $(call handoff_sdc,$(1),$(2),$(3)) \
   $(handoff_results_$(1))/6_final.odb $(handoff_results_$(1))/6_final.spef $(handoff_models_$(1)) \
   $(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/slack.tcl
 	@mkdir -p $$(@D)
