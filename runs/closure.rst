@@ -143,8 +143,20 @@ the clock gate cell, and it killed the mutant (top 29 of 30 mutants, 20 of
 sign-off's design check then failed on it (``bench/inside``: the bench may
 not reach inside the design), so the check was taken out again (commit
 ``28ce20c``). The tile clocks reach no port, so no check at the ports can
-see the mutant, and it stays among the survivors argued in the README. An
-assertion in the RTL, which the sign-off allows, was not tried.
+see the mutant, and it stays among the survivors argued in the README.
+
+An assertion in the RTL was then tried (commit ``659c18e``): the chunk
+control asserts that the tile clock enable is low once no chunk is in the
+tiles and the core reset has been high for four cycles, the three stages
+of the reset pipeline and one more, as the specification's tile clock
+gate rule says. Every bench run passes with it, and with the mutant
+applied by hand to the RTL (the hold term tied to 1) the runs fail on it.
+The synthesized top netlist is the same as before, byte for byte. The
+sign-off's mutant runs, however, simulate the RTL as Yosys reads it,
+without assertions (its mutated netlist holds none), and its run of the
+mutants check on that commit still lists mutant 14 as a survivor (top 28
+of 30, 20 of 20 in control logic). The assertion stays as a check of the
+rule in every bench run; the mutant stays a listed survivor.
 
 What was not done
 =================

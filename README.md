@@ -75,7 +75,6 @@ CI calls it from `.ci/run`.
 | `make place-tile`, `make tile` | the tile through placement, or to GDS |
 | `make tile-views` | the tile's LEF and Liberty, one corner a session |
 | `make place-top`, `make top` | the top through detailed placement, or to GDS |
-| `make eco-tile`, `make eco-top` | a level through its ECO step after routing, which `make tile` and `make top` include |
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
 | `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
@@ -127,8 +126,10 @@ connect, time and test the block. `signoff run --release` gave SIGNOFF PASS at t
   `rd_out_tuser` bit inverted only while TVALID is low).
 - Top mutant 14 (tile clocks left running) also survives. A testbench
   check of the tile clock gate rule killed it, but it reached inside the
-  design and the sign-off's design check refuses that, so it was taken out
-  (record Closure). An assertion in the RTL was not tried.
+  design and the sign-off's design check refuses that, so it was taken out.
+  The rule is now an assertion in the RTL, which fails on the mutant applied
+  by hand, but the sign-off's mutant runs simulate the RTL without its
+  assertions, so the mutant survives there (record Closure).
 - The east-west usage of the chunk buffer zone is 69.9%, 0.1 points under
   its target, and a rebuild from another synthesis of the top read 70.2%
   in the eastern neighbor-state zone (record Closure).
