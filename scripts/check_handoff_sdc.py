@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """The handed-over constraints time the routed block as the project's own do, per mode and corner.
 
-Sessions of one corner are judged on the worst slack of all paths. In a session of both corners, where
-the handed-over files and the project's own pick the same reference register, the worst slack of the
-port paths is judged as well. In a session of one corner the project's own constraints may pick another
-register, and the port paths then differ by the clock path that it shares with each launching register.
+Each session loads one corner, or the slow and fast corners together (joint), and reads the handed-over
+file written for its corners. Its worst slack over all paths, over the paths from the inputs and over those
+to the outputs is judged against the project's own constraints in a session of the same corners, which pick
+the same reference register for the port budgets.
 """
 import argparse
 
@@ -37,7 +37,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True, help="corners timed alone")
+    parser.add_argument("--joint-corners", nargs="+", required=True, help="corners of the joint session")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("OWN", "HANDED"))
     arguments = parser.parse_args()
@@ -50,9 +51,10 @@ def main():
 
     failures = []
     print(f"{'level':<13} {'session':<7} {'mode':<6} {'corner':<6} {'check':<6} {'paths':<8} "
-          f"{'own':>10} {'handed':>10} {'diff':>7}  judged")
+          f"{'own':>10} {'handed':>10} {'diff':>7}")
+    sessions = (("alone", arguments.corners), ("joint", arguments.joint_corners))
     expected = [(session, mode, corner, check, scope)
-                for session in ("alone", "joint") for mode in arguments.modes for corner in arguments.corners
+                for session, corners in sessions for mode in arguments.modes for corner in corners
                 for check in CHECKS for scope in SCOPES]
     for key in expected:
         name = " ".join(key)
@@ -60,11 +62,10 @@ def main():
             failures.append(f"{name}: not reported with the {'own' if key not in own else 'handed-over'} constraints")
             continue
         session, mode, corner, check, scope = key
-        judged = session == "joint" or scope == "all"
         difference = handed[key] - own[key]
         print(f"{arguments.level:<13} {session:<7} {mode:<6} {corner:<6} {check:<6} {scope:<8} "
-              f"{own[key]:>10.3f} {handed[key]:>10.3f} {difference:>+7.3f}  {'yes' if judged else 'no'}")
-        if judged and abs(difference) > arguments.tolerance:
+              f"{own[key]:>10.3f} {handed[key]:>10.3f} {difference:>+7.3f}")
+        if abs(difference) > arguments.tolerance:
             failures.append(f"{name}: handed-over {handed[key]:.3f} ps against own {own[key]:.3f} ps, "
                             f"more than {arguments.tolerance} ps apart")
     extra = (set(own) | set(handed)) - set(expected)

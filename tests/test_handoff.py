@@ -31,7 +31,8 @@ def slack_report(path, corners, mode="func", shift=0.0, drop=None):
 
 def sdc_pairs(folder, **handed):
     pairs = []
-    for session, corners in (("slow", ["slow"]), ("fast", ["fast"]), ("joint", ["slow", "fast"])):
+    for session, corners in (("slow", ["slow"]), ("typical", ["typical"]), ("fast", ["fast"]),
+                             ("joint", ["slow", "fast"])):
         own = slack_report(folder / f"{session}.own.txt", corners)
         kind = "joint" if session == "joint" else "alone"
         options = handed.get(kind, {})
@@ -40,8 +41,9 @@ def sdc_pairs(folder, **handed):
 
 
 def judge(folder, **handed):
-    return run_script("check_handoff_sdc.py", "--level", "scr_tile", "--modes", "func", "--corners", "slow", "fast",
-                      "--tolerance", "0.5", *sdc_pairs(folder, **handed))
+    return run_script("check_handoff_sdc.py", "--level", "scr_tile", "--modes", "func", "--corners", "slow",
+                      "typical", "fast", "--joint-corners", "slow", "fast", "--tolerance", "0.5",
+                      *sdc_pairs(folder, **handed))
 
 
 def test_standalone_sdc_passes(tmp_path):
@@ -49,9 +51,18 @@ def test_standalone_sdc_passes(tmp_path):
     assert status == 0 and "STANDALONE SDC PASS" in output
 
 
-def test_standalone_sdc_shows_port_paths_of_one_corner_without_judging_them(tmp_path):
-    status, output = judge(tmp_path, alone={"shift": 6.8})
-    assert status == 0 and "+6.800  no" in output
+def test_standalone_sdc_fails_on_port_paths_of_one_corner(tmp_path):
+    status, output = judge(tmp_path, alone={"shift": 0.6})
+    assert status == 1 and "alone func typical setup inputs" in output and "STANDALONE SDC FAIL" in output
+
+
+def test_standalone_sdc_fails_on_a_missing_session(tmp_path):
+    pairs = sdc_pairs(tmp_path)
+    del pairs[3:6]
+    status, output = run_script("check_handoff_sdc.py", "--level", "scr_tile", "--modes", "func", "--corners",
+                                "slow", "typical", "fast", "--joint-corners", "slow", "fast", "--tolerance", "0.5",
+                                *pairs)
+    assert status == 1 and "alone func typical setup all: not reported" in output
 
 
 def test_standalone_sdc_fails_on_port_paths_of_both_corners(tmp_path):
@@ -69,7 +80,8 @@ def test_standalone_sdc_fails_on_an_unknown_line(tmp_path):
     handed = Path(pairs[2])
     handed.write_text(handed.read_text() + "Error: slack.tcl, 12 no hold path\n")
     status, output = run_script("check_handoff_sdc.py", "--level", "scr_tile", "--modes", "func", "--corners",
-                                "slow", "fast", "--tolerance", "0.5", *pairs)
+                                "slow", "typical", "fast", "--joint-corners", "slow", "fast", "--tolerance", "0.5",
+                                *pairs)
     assert status == 1 and "unreadable" in output
 
 

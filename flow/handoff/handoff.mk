@@ -5,11 +5,12 @@ HANDOFF_CHECKS = $(HANDOFF)/checks
 HANDOFF_LEVELS = scr_tile tuberose_scr
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
+HANDOFF_ALONE_CORNERS = slow typical fast
 HANDOFF_VIEW_CORNERS = slow typical fast
 HANDOFF_SCRIPTS = flow/handoff
 
-# the constraints are timed in a session of each corner and in one of both (joint)
-handoff_sessions = $(HANDOFF_CORNERS) joint
+# the constraints are timed in a session of each corner alone and in one of the slow and fast corners (joint)
+handoff_sessions = $(HANDOFF_ALONE_CORNERS) joint
 handoff_session_corners = $(if $(filter joint,$(1)),$(HANDOFF_CORNERS),$(1))
 
 # The project's constraints take the register nearest the mean clock arrival at the corners that the session
@@ -34,15 +35,17 @@ handoff_slow_scr_tile = $(SLOW_LIBERTY)
 handoff_fast_scr_tile = $(FAST_LIBERTY)
 handoff_slow_tuberose_scr = $(SLOW_LIBERTY) $(TOP_MEMORY_LIBS) $(TILE_VIEWS)/scr_tile_slow.lib
 handoff_fast_tuberose_scr = $(FAST_LIBERTY) $(TOP_MEMORY_LIBS) $(TILE_VIEWS)/scr_tile_fast.lib
+handoff_typical_scr_tile = $(call liberty,TT)
+handoff_typical_tuberose_scr = $(call liberty,TT) $(TOP_MEMORY_LIBS) $(TILE_VIEWS)/scr_tile_typical.lib
 handoff_models_scr_tile =
-handoff_models_tuberose_scr = $(TILE_VIEWS)/scr_tile_slow.lib $(TILE_VIEWS)/scr_tile_fast.lib
+handoff_models_tuberose_scr = $(foreach corner,$(HANDOFF_ALONE_CORNERS),$(TILE_VIEWS)/scr_tile_$(corner).lib)
 
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .lvs.v .spef \
   $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(handoff_sessions),$(call handoff_sdc,$(1),$(mode),$(session)))) \
   $(HANDOFF)/$(1)/pin_order.csv $(HANDOFF)/$(1)/README.txt
 handoff_timing = LAYOUT_DB=$(handoff_results_$(1))/6_final.odb HANDOFF_SPEF=$(handoff_results_$(1))/6_final.spef \
-  SLOW_LIBERTY="$(handoff_slow_$(1))" FAST_LIBERTY="$(handoff_fast_$(1))"
+  SLOW_LIBERTY="$(handoff_slow_$(1))" FAST_LIBERTY="$(handoff_fast_$(1))" TYPICAL_LIBERTY="$(handoff_typical_$(1))"
 
 .PHONY: handoff handoff-sdc-check handoff-power
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/pin_table.rst \
@@ -93,7 +96,8 @@ $(HANDOFF)/$(1)/pin_order.csv: $(handoff_results_$(1))/6_final.odb $(HANDOFF_SCR
 $(HANDOFF_CHECKS)/$(1).sdc.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(handoff_sessions), \
   $(HANDOFF_CHECKS)/$(1).$(mode).$(session).own.txt $(HANDOFF_CHECKS)/$(1).$(mode).$(session).handed.txt)) \
   scripts/check_handoff_sdc.py
-	python3 scripts/check_handoff_sdc.py --level $(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	python3 scripts/check_handoff_sdc.py --level $(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_ALONE_CORNERS) \
+	  --joint-corners $(HANDOFF_CORNERS) \
 	  --tolerance $(HANDOFF_SDC_TOLERANCE) $(foreach mode,$(HANDOFF_MODES),$(foreach session,$(handoff_sessions), \
 	  --pair $(HANDOFF_CHECKS)/$(1).$(mode).$(session).own.txt $(HANDOFF_CHECKS)/$(1).$(mode).$(session).handed.txt)) \
 	  | tee $$@.tmp
