@@ -50,8 +50,9 @@ $(FIGURES)/flat_timing_%.txt: $(FLAT_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
 	@$(flat_setup) FLAT_CORNERS="slow fast" FLAT_MODE=$* FLAT_SDC=constraints/tuberose_scr.$*.sdc CHECK_REPORT=$@ \
 	  $(call check_script,flat_timing.tcl,$@)
 
-# insertion and skew, one corner a session
-clock-skew: $(FIGURES)/clock_tree_slow.txt $(FIGURES)/clock_tree_fast.txt
+# insertion and skew, one corner a session; the targets hold at the slow corner, the typical and fast are
+# reported for the integration notes (scripts/clock_table.py)
+clock-skew: $(FIGURES)/clock_tree_slow.txt $(FIGURES)/clock_tree_typical.txt $(FIGURES)/clock_tree_fast.txt
 	python3 scripts/check_clock_tree.py --judge slow $^
 
 $(FIGURES)/clock_tree_%.txt: $(FLAT_INPUTS) $(CHECK_SCRIPTS)/clock_tree.tcl
