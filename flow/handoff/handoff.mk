@@ -165,8 +165,8 @@ handoff-power:
 	$(MAKE) --no-print-directory $(ROUTED) power-reports
 	@for report in $(HANDOFF_POWER_REPORTS); do \
 	  test -s $$report || { echo "power report $$report is missing or empty"; exit 1; }; \
-	  mkdir -p $(HANDOFF)/power/$$(dirname $${report#$(BUILD)/}); \
-	  cp $$report $(HANDOFF)/power/$${report#$(BUILD)/}; \
+	  mkdir -p $(HANDOFF)/$$(dirname $${report#$(BUILD)/}); \
+	  cp $$report $(HANDOFF)/$${report#$(BUILD)/}; \
 	done
 	@echo "power reports: $(HANDOFF_POWER_REPORTS)"
 
