@@ -10,26 +10,11 @@ memories are inside it, so the chip places a single instance. The function
 and the port protocols are given in the specification (Tuberose-SCR
 specification) and the interface description (Tuberose-SCR interface).
 
-Figures come from the runs below, and each table names its run. The
-released layout is that of R-0f6d155; tables of the earlier runs that it
-does not repeat describe the same floorplan, pins and grid.
-
-===========  =================================================================
-Run          Description
-===========  =================================================================
-S-8d11499    Whole sign-off runs of both levels on commit 8d11499, whose layout
-             is that of commit dda8745 (records Tile sign-off and Top
-             sign-off).
-H-8d11499    ``make handoff`` on the routed databases of S-8d11499 (record
-             Hand-over).
-P-8d11499    Own power check on the routed layouts of S-8d11499, typical
-             corner (record Power).
-L-82cc30c    Routed top of commit 82cc30c after its routed ECO: final flow
-             report, own clock-tree check, routed DEF and LEF.
-R-0f6d155    Release 1.0: both levels built from a clean checkout of commit
-             0f6d155 by ``make signoff``, the top's sign-off run with
-             ``--record`` and every own check (record Release sign-off).
-===========  =================================================================
+Figures come from run R-5d9f2b6, release 1.0: a clean checkout of commit
+5d9f2b6 taken through ``make signoff`` (both levels to GDS with the ECO
+stage, the sign-off command at each level and every own check), ``make
+handoff`` and ``signoff run --release`` at each level (record Release
+sign-off). Each table names its run.
 
 Placement
 =========
@@ -71,13 +56,12 @@ M9     vertical supply straps                                ``VDD`` and ``VSS``
 Pins
 ====
 
-The table below is produced by ``scripts/pin_table.py`` from the pin order
-that ``make handoff`` writes (``pin_order.csv``), and will be replaced by
-its output at release. This copy was taken from the routed top of run
-L-82cc30c. Spans are measured along the side from the south-west corner of
-the die, in um.
+The table below is the top's part of ``pin_table.rst``, which
+``scripts/pin_table.py`` writes in ``make handoff`` from the pin order of
+the routed top (``pin_order.csv``), run R-5d9f2b6. Spans are measured along
+the side from the south-west corner of the die, in um.
 
-.. table:: ``tuberose_scr``, 1,321 signal pins, run L-82cc30c
+.. table:: ``tuberose_scr``, 1,321 signal pins, run R-5d9f2b6
 
    ===================  =====================================================  ====  =====  ======  ========================
    Interface            Ports                                                  Pins  Side   Layers  Span along the side (um)
@@ -98,12 +82,12 @@ listed here, with the position of the pin's center.
 =============  =====  ======  ===============  ==========
 Pin            Side   Layer   Position (um)    Run
 =============  =====  ======  ===============  ==========
-``rst_n``      south  M5      x = 204.300      L-82cc30c
-``hclk``       south  M3      x = 204.345      L-82cc30c
-``hresetn``    south  M5      x = 204.396      L-82cc30c
-``clk``        south  M5      x = 208.716      L-82cc30c
-``scan_en``    south  M3      x = 109.089      L-82cc30c
-``test_mode``  south  M5      x = 109.452      L-82cc30c
+``rst_n``      south  M5      x = 204.300      R-5d9f2b6
+``hclk``       south  M3      x = 204.345      R-5d9f2b6
+``hresetn``    south  M5      x = 204.396      R-5d9f2b6
+``clk``        south  M5      x = 208.716      R-5d9f2b6
+``scan_en``    south  M3      x = 109.089      R-5d9f2b6
+``test_mode``  south  M5      x = 109.452      R-5d9f2b6
 =============  =====  ======  ===============  ==========
 
 ==============  ==================  ===========================================
@@ -144,47 +128,52 @@ treat the block's clock pin as a sink whose own insertion is the mean below.
 The Liberty views keep the clock source latency at zero and carry the
 insertion in their arcs.
 
-.. table:: Mean clock arrival at the top's own registers (ps), run S-8d11499
+.. table:: Mean clock arrival at the top's own registers (ps), run R-5d9f2b6
 
-   =========  ======  =====  =====  =====
-   Clock      Mode    SS     TT     FF
-   =========  ======  =====  =====  =====
-   ``clk``    func    405.9  306.6  253.3
-   ``clk``    shift   405.9  306.6  253.3
-   ``hclk``   func    146.4  105.9  83.7
-   ``hclk``   shift   146.4  105.9  83.7
-   =========  ======  =====  =====  =====
+   =========  ==============  =====  =====  =====
+   Clock      Mode            SS     TT     FF
+   =========  ==============  =====  =====  =====
+   ``clk``    func and shift  445.8  329.9  265.9
+   ``hclk``   func and shift  152.2  110.2  87.1
+   =========  ==============  =====  =====  =====
 
-The handed-over constraints of the same layout use ``clk`` at 400.6 ps (SS)
-and 249.0 ps (FF), counting the memories' clock pins as registers, with
-reference pin ``u_read_path.rd_out_tdata[34]$_DFFE_PP_/CLK``, and ``hclk``
-at 147.0 ps and 83.7 ps with ``u_ahb_regs.held_wr_chunks[9]$_SDFFE_PP0P_/CLK``
-(run H-8d11499).
+The means count the 4,853 ``clk`` registers of the top, the twelve
+memories' clock pins among them, and the 123 ``hclk`` registers, midway
+between early and late arrival, as the handed-over constraints give them in
+their heads. Both modes use the same tree. Each handed-over file takes as
+reference pin the register nearest the mean at the corners of its timing
+session: for a session of both SS and FF, ``clk`` counts from
+``g_neighbor_state[2].u_sram.u_macro/clk`` (within 0.36 ps of the mean at
+both) and ``hclk`` from ``u_ahb_regs.held_core_ready$_SDFFE_PP0P_/CLK``
+(0.05 ps); the files of one corner name a register within 0.01 ps of that
+corner's mean.
 
-The spread of the tree was measured on the later layout. Arrival is midway
-between early and late. The tile rows give the tiles' clock pins and the
-tiles' flops in one graph with the routed tile under each instance.
+The clock tree below gives the spread. Arrival is midway between early and
+late. The tile rows give the tiles' clock pins and the tiles' flops in one
+graph with the routed tile under each instance.
 
-.. table:: Clock tree in function mode (ps), run L-82cc30c
+.. generated by scripts/clock_table.py from the clock-skew check's reports of run R-5d9f2b6
 
-   ===============================  ===================  ===================
-   Sinks                            SS earliest, mean,   FF earliest, mean,
-                                    latest               latest
-   ===============================  ===================  ===================
-   ``clk``, top registers (4,841)   404.5, 428.2, 479.7  246.9, 264.5, 296.2
-   ``clk``, memory clock pins (13)  392.9, 430.4, 447.4  234.8, 265.6, 284.0
-   ``clk``, tile clock pins (8)     204.3, 219.3, 229.0  116.9, 132.4, 142.1
-   ``clk``, tile flops (19,256)     405.9, 437.4, 463.1  226.9, 251.2, 269.6
-   ``hclk``, registers (123)        151.7, 153.5, 155.0  85.9, 87.7, 89.5
-   ===============================  ===================  ===================
+.. table:: Clock tree in function mode (ps), run R-5d9f2b6
 
-At SS the latest late arrival of any ``clk`` sink is 510.8 ps
-(``u_read_path.seed_data[122]$_DFFE_PP_``), the skew over all flops of both
-levels 76.6 ps, and every stream port register of the top lies within
-26.2 ps of the top's mean (own check ``clock-skew``, run L-82cc30c). At FF
-the figures are 314.8 ps, 71.7 ps and 19.6 ps. The typical corner and the
-shift mode were not measured on this layout. Shift uses the same tree,
-and the sign-off gives the same mean arrivals in both modes.
+   ===============================  =========================  =========================  =========================
+   Sinks                            SS earliest, mean, latest  TT earliest, mean, latest  FF earliest, mean, latest
+   ===============================  =========================  =========================  =========================
+   ``clk``, top registers (4,841)   419.9, 445.7, 489.4        311.1, 329.8, 363.1        250.0, 265.8, 302.6
+   ``clk``, memory clock pins (13)  446.1, 458.6, 470.9        330.0, 340.7, 355.7        265.6, 275.7, 294.0
+   ``clk``, tile clock pins (8)     217.6, 223.2, 236.8        158.7, 165.5, 176.9        126.3, 134.0, 143.7
+   ``clk``, tile flops (19,256)     426.1, 438.6, 462.7        303.7, 315.4, 335.0        235.5, 247.3, 263.5
+   ===============================  =========================  =========================  =========================
+
+At SS the latest late arrival of any ``clk`` sink is 524.1 ps
+(``u_read_path.seed_data[124]$_DFFE_PP_``), the skew over all flops of both
+levels 73.4 ps, the tile insertion from the tile's clock pin 246.5 ps, and
+every stream port register of the top lies within 29.2 ps of the top's mean
+(own check ``clock-skew``, run R-5d9f2b6; its limits hold at SS). At TT the
+figures are 391.7 ps, 63.0 ps, 171.9 ps and 25.7 ps, and at FF 326.5 ps,
+72.5 ps, 129.7 ps and 30.0 ps. The tiles' port registers lie within 6.5 ps
+of their tile's mean at every corner. Shift uses the same tree, and the
+sign-off gives the same arrivals in both modes.
 
 Port budgets
 ------------
@@ -224,18 +213,23 @@ and its hold check is cut. ``scan_en`` and ``test_mode`` are held low by
 case analysis in function mode, so their budget is not timed there and the
 chip must keep them static.
 
-.. table:: Worst slack of the top with the tiles as Liberty (ps), run S-8d11499
+.. table:: Worst slack of the top with the tiles as Liberty (ps), sign-off of run R-5d9f2b6
 
    ======  ======  ========  ========
    Mode    Corner  Setup     Hold
    ======  ======  ========  ========
-   func    SS      +28.2     +18.5
-   func    TT      +175.3    +14.0
-   func    FF      +253.2    +6.7
-   shift   SS      +784.8    +18.5
-   shift   TT      +858.6    +14.0
-   shift   FF      +898.3    +6.7
+   func    SS      +12.3     +38.0
+   func    TT      +169.4    +24.3
+   func    FF      +245.9    +12.2
+   shift   SS      +801.4    +38.0
+   shift   TT      +869.9    +24.3
+   shift   FF      +905.3    +12.2
    ======  ======  ========  ========
+
+The worst setup path at SS is the bound of ``rst_n`` into its synchronizer.
+Flat timing of both levels in one graph, with the routed tile under each
+instance, gives setup +18.1 ps and hold +1.6 ps in function mode (own check
+``flat-timing``, run R-5d9f2b6).
 
 Resets
 ======
@@ -260,7 +254,8 @@ The ports behave as follows after a reset, with ``hclk`` at 400 MHz.
 * ``rd_in_tready`` rises within 8 core cycles of ``rst_n`` rising.
 * ``wr_in_tready`` rises within 48 core cycles of the later of ``rst_n``
   and ``hresetn`` rising. The four-state reset simulation of the routed
-  netlist of commit dda8745 measured 21 to 24 cycles.
+  netlists measured 21 to 24 cycles, and 3 for ``rd_in_tready`` (run
+  R-5d9f2b6).
 * The AHB transfer whose address phase ends at the first rising ``hclk``
   edge with ``hresetn`` high completes normally.
 
@@ -285,11 +280,11 @@ Scan ports       Chains                              Clock   Flops a chain
 ``[23]``         ``hclk`` flops of the top           hclk    123
 ===============  ==================================  ======  =============
 
-The chain lengths are those of run L-82cc30c. A full load takes 1,204
+The chain lengths are those of run R-5d9f2b6. A full load takes 1,204
 shift cycles, set by the tile chains, which is 12.04 us at 100 MHz. The
 shorter chains must be padded by the tester. All 24 chains of the routed
-top shift correctly in simulation (own check ``scan-shift-top``, commit
-dda8745).
+top shift 200 bits through correctly in simulation (own check
+``scan-shift-top``, run R-5d9f2b6).
 
 For shift, ``test_mode`` and ``scan_en`` are driven high and ``rst_n`` is
 held high, which is the case that the shift constraints time. ``scan_en``
@@ -317,8 +312,8 @@ pitch and appear in the abstract only as stubs at the edges.
 =======  ================================  ======  ===========
 Net      M9 strap centers (um)             Straps  Run
 =======  ================================  ======  ===========
-``VSS``  x = 3.000 + 6.25 k, k = 0 to 66   67      L-82cc30c
-``VDD``  x = 6.125 + 6.25 k, k = 0 to 65   66      L-82cc30c
+``VSS``  x = 3.000 + 6.25 k, k = 0 to 66   67      R-5d9f2b6
+``VDD``  x = 6.125 + 6.25 k, k = 0 to 65   66      R-5d9f2b6
 =======  ================================  ======  ===========
 
 Bumps
@@ -338,22 +333,34 @@ Power and IR drop
 ===============================================  ============  ===========
 Figure                                           Value         Run
 ===============================================  ============  ===========
-Full write, whole block                          126.0 mW      P-8d11499
-Full write, the top's own cells                  30.8 mW       P-8d11499
-Full write, each tile                            10.15 mW      P-8d11499
-Full write, twelve memories by rule              14.0 mW       P-8d11499
-Full-rate read                                   13.9 mW       P-8d11499
-Idle                                             4.3 mW        P-8d11499
-Static IR drop of the top at 163.4 mW            1.52%         S-8d11499
-                                                 (10.6 mV)
-Static IR drop of a tile at its 10.16 mW         0.18%         S-8d11499
+Full write, whole block                          128.0 mW      R-5d9f2b6
+Full write, the top's own cells                  32.8 mW       R-5d9f2b6
+Full write, each tile                            10.15 mW      R-5d9f2b6
+Full write, twelve memories by rule              14.0 mW       R-5d9f2b6
+Full-rate read                                   14.2 mW       R-5d9f2b6
+Idle                                             4.2 mW        R-5d9f2b6
+Static IR drop of the top at 165.4 mW            1.46%         R-5d9f2b6
+                                                 (10.2 mV)
+Static IR drop of a tile at its 10.16 mW         0.18%         R-5d9f2b6
 ===============================================  ============  ===========
 
-The sign-off's power of 163.4 mW counts the kit's Liberty power of the
+The workload figures come from the own power check at the typical corner
+(TT, 0.70 V, 25 C), with the activity of the routed netlists in simulation
+over the bench's windows (write: ``+test=workload``, 3,071 core cycles;
+read: ``+test=read``; idle: ``+test=idle``, 2,000 cycles) and the
+sign-off's extracted parasitics. By group, the full write is 40.9 mW in
+sequential cells, 45.8 mW combinational, 27.3 mW in the clock network and
+14.0 mW in the memories by the specification's rule. Idle is 3.3% and read
+11.1% of the full write; counting standard cells only, as the
+specification's limits do, idle is 2.7% (own check ``power-ratios``). The
+reports by group, with the window and activity source of each workload, are
+in ``power/`` of the hand-over. The memories' figures rest on the
+typical-only views and the rule, and are estimates.
+
+The sign-off's power of 165.4 mW counts the kit's Liberty power of the
 memories (37.0 mW) in addition to the rule, so it is higher than the
-settled write of the power record. Scaled to 1.25 times the settled write,
-the drops are at most 1.90% in the top and 0.22% in a tile, 2.10% together,
-against the 3% budget of the specification.
+workload figure above. Scaled to 1.25 times the settled write, the drops
+stay within the 3% budget of the specification (record Power).
 
 Memories
 ========
@@ -390,7 +397,11 @@ File                                       Contents
 ``tuberose_scr.spef``                      parasitics of the top, the tiles excluded, one
                                            extraction for every corner
 ``tuberose_scr.func.sdc``                  standalone constraints of function mode and scan
-``tuberose_scr.shift.sdc``                 shift, with reference pins for the budgets
+``tuberose_scr.shift.sdc``                 shift for a timing session of SS and FF together,
+                                           with reference pins for the budgets
+``tuberose_scr.MODE.CORNER.sdc``           the same for a session of one corner alone (MODE
+                                           ``func`` or ``shift``, CORNER ``slow``,
+                                           ``typical`` or ``fast``)
 ``pin_order.csv``                          signal pins by side in order, with layer,
                                            position and width
 ``pin_table.rst``                          the pin tables of both levels by interface
@@ -399,21 +410,36 @@ File                                       Contents
 ``scr_tile/``                              the same views of the tile
 =========================================  ==================================================
 
-The GDS check of the hand-over found the tile's layout under all eight
-instances, equal on all 54 layers, and the standalone constraints timed
-both levels within 0.3 ps of the working constraints (run H-8d11499). The
-LVS netlists were not compared with the GDS, the typical corner was handed
-over without a timing comparison, and ``make handoff`` has not been run
-from a clean checkout.
+The project's constraints take the register nearest the mean clock arrival
+at the corners that a timing session loads, so the hand-over has a file
+for each kind of session; use the one that matches the session's corners.
+In run R-5d9f2b6 the GDS check of the hand-over found the tile's layout
+under all eight instances, equal on all 54 layers, and each standalone file,
+read in a fresh timer session with the routed database and SPEF, gave the
+same worst setup and hold slack as the working constraints in a session of
+the same corners, over all paths, from the inputs and to the outputs: 120
+figures of both levels, all equal to the last digit (record Hand-over). The
+LVS netlists were not compared with the GDS.
 
 Open items
 ==========
 
-In run R-0f6d155 the tile gave SIGNOFF PASS, the top SIGNOFF PASS, and every
-own check passed: top port registers 29.2 ps from the mean at SS (at most
-30), flat timing of both levels setup +18.1 ps and hold +1.6 ps, east-west
-usage of the band zones 66.9%, 68.5% and 69.9% (under 70%), and the
-floorplan check of the placed top 9 of 9. The chunk zone's margin is 0.1
-points. The memories' views are typical only, so SRAM paths, memory power
-and IR drop are estimates, and the sign-off's power counts each memory's
-view power on top of the specification's rule (record Power).
+In run R-5d9f2b6 both levels gave SIGNOFF PASS, also with ``--release``,
+and every own check passed: top port registers 29.2 ps from the mean at SS
+(at most 30; 30.0 ps at FF, where no limit applies), flat timing of both
+levels setup +18.1 ps and hold +1.6 ps, east-west usage of the band zones
+66.9%, 68.5% and 69.9% (under 70%), and the floorplan check of the placed
+top 9 of 9. What stays open for the chip:
+
+* The chunk zone's margin is 0.1 points, so a change of the top may push it
+  over 70%; a rebuild from another synthesis of the top read 70.2% in the
+  eastern neighbor-state zone (record Closure).
+* The memories' views are typical only, so SRAM paths, memory power and IR
+  drop are estimates, and the sign-off's power counts each memory's view
+  power on top of the specification's rule (record Power).
+* The memories have no layout, so the chip's DRC and LVS see no devices in
+  them, and the LVS netlists were not compared with the GDS here.
+* Capture with ``scan_en`` low is not timed as a mode of its own, and no
+  test patterns or fault coverage were produced.
+* Top mutant 14 (tile clocks left running) survives the sign-off's mutant
+  runs; it changes power only (record Closure).
