@@ -14,9 +14,10 @@ the interface description (Tuberose-SCR interface).
 
 Testbench runs are named in code font (``+test=NAME``). Synthesis,
 floorplan and global route results are recorded in ``runs/``. The status
-column gives the state at commit dda8745: covered where every named test or
-run has passed, partly where a named check passes only in part, and open where a run
-has shown the case still failing.
+column gives the state at release 1.0, from the clean build of commit
+ce38ff1 by ``make signoff`` (record Release sign-off): covered where every
+named test or run has passed, partly where a named check passes only in
+part, and open where a run has shown the case still failing.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,7 @@ has shown the case still failing.
        ``wr_in_tready`` rises within 48 core cycles of ``rst_n`` rising.
      - The runs ``+test=resets`` and ``+test=reset_sweep``, with ``rst_n`` alone and the AHB idle, measuring
        ``rst_n`` rising to ``wr_in_tready`` rising against 48 cycles.
-     - covered (23.7 of 48 cycles)
+     - covered (21 to 24 of 48 cycles in the four-state reset simulation of the routed netlists)
    * - R8
      - ``wr_in_tready`` was low for the whole of any marked operation, but a
        restore brings 1,024 beats on ``wr_in``.
@@ -148,8 +149,8 @@ has shown the case still failing.
        465 x 232 um die at 52% utilization.
      - The first floorplan of the top, clean in the placement check and the
        CI floorplan check.
-     - partly: check_placement of the placed top is clean, and its floorplan check passes every item but
-       one, in which neighbor-state macros 0, 2 and 7 face away from most of their logic
+     - covered: the placement check of the sign-off passes on the routed top, and the floorplan check of
+       the placed top passes all 9 items, every macro facing the cells on its pins
    * - R10
      - The macros block M1 to M4, and M5 and M7 are vertical, so only M6
        crosses a macro. At the chunk-buffer stack about 1,500 nets crossed
@@ -162,9 +163,10 @@ has shown the case still failing.
        and east-west nets under 70% of the horizontal tracks in every zone.
      - The first global route of the top, with no overflow and the usage of
        each zone recorded.
-     - open: at the first global route of the placed top of commit dda8745, 85.8% in the western
-       neighbor-state zone, 78.1% at the chunk buffers and 72.0% in the eastern neighbor-state zone, with
-       free tracks on every gcell edge and no fault after detailed routing
+     - covered: at the first global route of the placed top, 66.9% in the western neighbor-state zone,
+       68.5% in the eastern one and 69.9% at the chunk buffers (own check ``route-check-top``), with no
+       fault after detailed routing. The chunk zone's margin is 0.1 points, and a rebuild from another
+       synthesis of the top read 70.2% in the eastern zone (record Closure)
    * - R11
      - The top registers of the plan came to about 6,400 flops (input 581,
        hub 418, four broadcast copies 1,640, read path about 2,000,
