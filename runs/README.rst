@@ -31,6 +31,8 @@ top route 8       82cc30c  ECO            +32.0       0         +14.5       n/r 
 top route 9       0f6d155  ECO            +18.1       0         +12.8       n/r        0    n/r
 tile release      0f6d155  final          +37.6 (iv)  0         +6.5 (iv)   n/r        0    2,102
 top release       0f6d155  final          +12.3 (iv)  0         +12.2 (iv)  n/r        0    5,208
+tile release 2    5d9f2b6  final          +37.6 (iv)  0         +6.5 (iv)   n/r        0    2,102
+top release 2     5d9f2b6  final          +12.3 (iv)  0         +12.2 (iv)  n/r        0    5,208
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell

@@ -11,20 +11,20 @@ streams, the seed selection and the AHB-Lite registers.
 
 ![Routed top with its eight tiles](runs/tuberose_scr_routed.png)
 
-Release 1.0 (tag `v1.0`) takes its figures from commit `0f6d155`, whose
-layout the later commits leave unchanged. A clean checkout of that layout
-was built to GDS, ECO stage included, by `make signoff`: the tile gave
-SIGNOFF PASS there, and the top gave SIGNOFF PASS in a whole run of its own
-with `--record` (its figures had moved from the record, records Closure and
-Release sign-off in runs/). Every own check passes: the four own misses of
-the last release (port register skew, flat timing of `rst_n`, band zone
-usage and macro orientation) are closed, and signoff/pending is gone.
+Release 1.0 (tag `v1.0`) takes its figures from commit `5d9f2b6`, whose
+layout the later commits leave unchanged. A clean checkout of it was taken
+through `make signoff` in one invocation: both levels to GDS with the ECO
+stage, SIGNOFF PASS from the sign-off command at both levels, and every own
+check passed. `make handoff` then built every hand-over view of both
+levels on the same checkout, and `signoff run --release` gave SIGNOFF PASS
+at both levels (record Release sign-off). No item is pending, so the
+project keeps no signoff/pending file.
 
 ## Targets and results
 
-Figures come from the clean build of commit `0f6d155` (records Release
-sign-off and Closure), testbench figures from the sign-off bench of the
-same runs, and power from the own power check (record Power).
+Figures come from the clean build of commit `5d9f2b6` (record Release
+sign-off), testbench figures from the sign-off bench of the same run, and
+power from the own power check of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,7 +57,9 @@ same runs, and power from the own power check (record Power).
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 20 of 20, tile 28 of 30 and 17 of 20 | sign-off `mutants` |
 | Cells | tile 44,000 and top 32,000 in the specification's estimates | 10,433 and 16,451 synthesized; 39,830 placed at the top, 13,149 in each tile | sign-off `size`, flow report |
 
-The RTL has not changed since commit `dda8745`. The die outline is
+The RTL's logic has not changed since commit `dda8745`: commit `659c18e`
+added an assertion of the tile clock gate rule, and the synthesized
+netlists stayed the same byte for byte. The die outline is
 418.5 um by 209.25 um, with the tiles 93.258 um by 40.5 um each.
 
 ## Building and testing
@@ -98,7 +100,10 @@ merged under all eight instances; the kit's memories have no layout), LEF,
 Liberty at the slow, typical and fast corners, the routed and the LVS
 netlists, SPEF, SDC for each mode that sources nothing, the pin order and
 the power reports. doc/integration.rst tells chip integration how to place,
-connect, time and test the block. `signoff run --release` gave SIGNOFF PASS at the top (29 passed) on the release build, and at the tile on commit `15303c8`, whose tile layout is the same. `make handoff` was not run on the release build.
+connect, time and test the block. On the release build `make handoff`
+built every view of both levels, and each standalone constraint file gave
+the same worst slack as the project's constraints in a timer session of its
+corners (record Hand-over).
 
 ## Layout of the repository
 
@@ -112,7 +117,7 @@ connect, time and test the block. `signoff run --release` gave SIGNOFF PASS at t
 | `constraints/` | SDC of each level by mode |
 | `flow/` | flow settings and layout scripts of both levels, and the own checks' layout scripts |
 | `tools/` | synthesis script, tool make includes and notes |
-| `signoff/` | sign-off configuration of both levels, locked limits, pending list |
+| `signoff/` | sign-off configuration of both levels and the locked limits |
 | `scripts/` | generators and the own checks' judges |
 | `runs/` | run table, records and layout pictures |
 
