@@ -127,6 +127,40 @@ hold all: handed-over -168.712 ps against own 25.838 ps``). Its tests fail
 it on a port path 0.6 ps off in a one-corner session, on a missing session,
 on a missing figure and on a line that it cannot read.
 
+Power reports
+=============
+
+``power/summary.txt`` of the hand-over (typical corner, activity of the
+routed netlists in simulation):
+
+.. code-block:: text
+
+   level          workload         mW  of write
+   tuberose_scr   idle          4.213      3.3%
+   scr_tile       idle          0.005      0.1%
+   tuberose_scr   read         14.195     11.1%
+   scr_tile       read          0.008      0.1%
+   tuberose_scr   write       128.045    100.0%
+   scr_tile       write        10.147    100.0%
+
+   tile figures are the mean of the copies in the top
+   estimate: the memories' figures rest on the typical-only SRAM views and the specification's rule
+
+The write report of the top, by group:
+
+.. code-block:: text
+
+   group                           mW   share  of write
+   sequential                  40.891   31.9%    100.0%
+   combinational               45.785   35.8%    100.0%
+   clock                       27.344   21.4%    100.0%
+   memories by the rule        14.026   11.0%    100.0%
+   total                      128.045  100.0%    100.0%
+
+Each report also names its workload's window and activity source, the
+parts (top cells, tiles, memories by the rule and, not counted, by
+Liberty) and each memory's figure.
+
 Other files
 ===========
 
