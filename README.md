@@ -98,7 +98,7 @@ to `build/`.
 folder for each level under `build/handoff/`: GDS (the top's with the tile
 merged under all eight instances; the kit's memories have no layout), LEF,
 Liberty at the slow, typical and fast corners, the routed and the LVS
-netlists, SPEF, SDC for each mode that sources nothing, the pin order and
+netlists, SPEF, SDC for each mode and kind of timing session (slow and fast together, or one corner alone) that sources nothing, the pin order and
 the power reports. doc/integration.rst tells chip integration how to place,
 connect, time and test the block. On the release build `make handoff`
 built every view of both levels, and each standalone constraint file gave
