@@ -137,8 +137,8 @@ insertion in their arcs.
    ``hclk``   func and shift  152.2  110.2  87.1
    =========  ==============  =====  =====  =====
 
-The means count the 4,853 ``clk`` registers of the top, the twelve
-memories' clock pins among them, and the 123 ``hclk`` registers, midway
+The means count the 4,853 ``clk`` registers of the top, the memories'
+clock pins among them, and the 123 ``hclk`` registers, midway
 between early and late arrival, as the handed-over constraints give them in
 their heads. Both modes use the same tree. Each handed-over file takes as
 reference pin the register nearest the mean at the corners of its timing
