@@ -11,16 +11,19 @@ from pathlib import Path
 # added cells: (class, first step, name pattern, master pattern), first match wins
 ADDED_CLASSES = [
     ("taps and end caps", {"2_3_floorplan_tapcell"}, r"(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_", r"TAPCELL"),
-    ("decaps", {"5_3_fillcell"}, r"FILLER_", r"DECAP"),
-    ("fillers", {"5_3_fillcell"}, r"FILLER_", r"FILLER"),
+    ("decaps", {"5_3_fillcell", "5_4_eco"}, r"FILLER_", r"DECAP"),
+    ("fillers", {"5_3_fillcell", "5_4_eco"}, r"FILLER_", r"FILLER"),
     ("port buffers", {"3_3_place_gp", "4_1_cts"}, r"(port_)?(input|output)\d+$", r"BUF"),
     ("scan chain-end buffers", {"3_3_place_gp"}, r"scan_port_buffer_scan_out_", r"BUF"),
+    ("broadcast column buffers", {"3_3_place_gp"}, r"broadcast_column\d*$", r"BUF"),
     ("repair in global placement", {"3_3_place_gp"}, r"rebuffer\d+$", r"(BUF|INV)"),
-    ("fan-out and slew repair", {"3_4_place_resized", "5_1_grt"}, r"(max_length|load_slew)\d+$", r"BUF"),
+    ("fan-out and slew repair", {"3_4_place_resized", "5_1_grt", "5_4_eco"},
+     r"(max_length|load_slew|max_cap|fanout|wire)\d+$", r"BUF"),
     ("tie cells", {"3_4_place_resized"}, r".", r"TIE(HI|LO)"),
-    ("clock tree", {"4_1_cts"}, r"clkbuf_", r"BUF"),
-    ("timing repair", {"4_1_cts", "5_1_grt"}, r"(rebuffer|remap)\d+$", r"."),
-    ("hold repair", {"4_1_cts", "5_1_grt"}, r"hold\d+$", r"BUF"),
+    ("clock tree", {"4_1_cts"}, r"clkbuf_", r"(BUF|INV|CKINV)"),
+    ("clock buffers of the eco", {"5_4_eco"}, r"port_skew\d+$", r"BUF"),
+    ("timing repair", {"4_1_cts", "5_1_grt", "5_4_eco"}, r"(rebuffer|remap|clone|split)\d+$", r"."),
+    ("hold repair", {"4_1_cts", "5_1_grt", "5_4_eco"}, r"hold\d+$", r"BUF"),
 ]
 CLASS_ORDER = ["synthesized logic", "memories", "tiles"] + [entry[0] for entry in ADDED_CLASSES]
 PHYSICAL = {"taps and end caps", "decaps", "fillers"}
@@ -36,10 +39,11 @@ BUSES = [
     ("hold memory read data", r"u_hold\.u_macro/", r"."),
     ("neighbor-state write data and address", r"u_state_ops\.(pending|write_pending|saving|clear)", r"."),
     ("saved state to write-back", r"u_state_ops\.save_", r"."),
+    ("state operation control", r"u_state_ops\.", r"."),
     ("read path, seed to band registers", r"u_read_path\.seed_", r"."),
     ("read path, other", r"u_read_path\.|port:rd_", r"."),
     ("tile costs", r"u_tile_#/cost", r"."),
-    ("scan", r"port:scan_|u_tile_#/scan_out", r"."),
+    ("scan", r"port:(scan_|test_mode)|u_tile_#/scan_out", r"."),
     ("clocks and clock gates", r"port:(h?clk)$|clockgate|u_tile_clock_gate", r"."),
     ("write input", r"u_write_input\.|port:wr_in_", r"."),
     ("write-back", r"u_writeback\.", r"."),
