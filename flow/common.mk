@@ -10,11 +10,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # thin cells crowd the pins; flops without a scan twin and latches stay out, and so do new clock gates
-# the platform sets this list again, so it is held with override
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQNx1* DHL* DLL* ICG*
+THIN_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* HB2xp*_ASAP7* INV*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+BARRED_CELLS = DFFHQx4* DFFLQ* SDFL* DFFASRHQNx1* DHL* DLL* ICG*
+
+# Layout may pad hold with the two slowest delay cells, each of which stands in for three or four
+# small buffers at the fast corner. The platform sets this list again, so it is held with override.
+override export DONT_USE_CELLS = $(THIN_CELLS) $(BARRED_CELLS)
 
 # synthesis leaves the scan flops to layout and infers one kind of clock gate
-SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CELLS) SDF*
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 
 # views for synthesis and for scripts outside the flow
