@@ -94,7 +94,7 @@ $(eval $(call tile_step,3_5_place_dp,$(TILE_RESULTS)/3_4_place_resized.odb $(TIL
   do-3_place do-3_place.sdc))
 
 $(eval $(call tile_step,4_1_cts,$(TILE_RESULTS)/3_5_place_dp.odb $(TILE_CTS_SETTINGS) $(TILE_FUNC_SDC) \
-  flow/scr_tile/cts.tcl flow/scr_tile/wire_rc.tcl flow/scan_free.tcl,do-4_cts))
+  flow/scr_tile/cts_setup.tcl flow/scr_tile/cts.tcl flow/scr_tile/wire_rc.tcl flow/scan_free.tcl,do-4_cts))
 $(eval $(call tile_step,5_1_grt,$(TILE_RESULTS)/4_1_cts.odb $(TILE_CTS_SETTINGS)))
 $(eval $(call tile_step,5_2_route,$(TILE_RESULTS)/5_1_grt.odb $(TILE_CTS_SETTINGS)))
 $(eval $(call tile_step,5_3_fillcell,$(TILE_RESULTS)/5_2_route.odb $(TILE_CTS_SETTINGS)))

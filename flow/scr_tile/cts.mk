@@ -2,6 +2,10 @@
 # the block's skew budget is mostly the top's, so the tile's own tree is held to 25 ps
 export LAYER_PARASITICS_FILE = $(TILE_FLOW)/wire_rc.tcl
 export CTS_ARGS = -max_skew 25
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_setup.tcl
+# clock gates with up to this many registers within this span (um, width plus height) get no buffer
+export CTS_GATE_LOADS = 8
+export CTS_GATE_SPAN = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 export FUNCTIONAL_SDC = $(PROJECT)/constraints/scr_tile.func.sdc
