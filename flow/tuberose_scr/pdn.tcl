@@ -40,7 +40,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # memories: supply pins on M4 across the whole macro, reached by M5 straps of their own
 # M6 over the single-port memories keeps to the core straps, since it is the only layer that crosses them
 # east to west
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {2 2 2 2}
+# The halo is short at top and bottom, where two chunk buffers stand 1.06 um apart. With 2 um the two grids
+# overlapped there, their straps stopped short, and the outer supply pins of both macros had no via.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {2 0.5 2 0.5}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
