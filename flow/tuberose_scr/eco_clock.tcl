@@ -45,5 +45,36 @@ foreach cell $stream_registers {
 dict for {net pins} $early {
   insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_skew -net_name port_skew
 }
+
+# Stream port registers clocked more than 20 ps after the mean move from their leaf buffer's output to its
+# input, which takes that buffer's delay off their clock.
+set block [ord::get_db_block]
+set advanced 0
+foreach cell $stream_registers {
+  set name [get_full_name $cell]
+  if {![dict exists $arrivals $name] || [dict get $arrivals $name] - $mean_arrival <= 20} continue
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set leaf [[$clock_pin getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match clkbuf* [[$leaf getInst] getName]]} continue
+  set feed [lmap iterm [[$leaf getInst] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $feed 0]
+  incr advanced
+}
 utl::info FLW 61 "mean clock arrival [format %.1f $mean_arrival] ps, latest stream register\
-  [format %.1f $latest] ps after it, [dict size $early] leaf nets of early ones delayed"
+  [format %.1f $latest] ps after it, [dict size $early] leaf nets of early ones delayed, $advanced late ones\
+  moved ahead of their leaf buffer"
+
+# The reset's one-period bound counts from the mean clock arrival, so the port buffer of rst_n, which
+# stands in the reset fence and is kept from repair, is an SLVT cell. As RVT it left the bound 4 ps short
+# behind a tree whose mean arrival came 15 ps later than in release 1.0.
+set reset_buffer [lmap iterm [[[[ord::get_db_block] findBTerm rst_n] getNet] getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $reset_buffer] != 1} {
+  utl::error FLW 64 "rst_n drives [llength $reset_buffer] cells, not its port buffer alone"
+}
+set reset_buffer [lindex $reset_buffer 0]
+$reset_buffer setDoNotTouch 0
+replace_cell [get_cells [$reset_buffer getName]] BUFx2_ASAP7_75t_SL
+$reset_buffer setDoNotTouch 1
