@@ -9,18 +9,18 @@ scr_tile,bench_workload_end_ns,4510.5
 scr_tile,bench_workload_start_ns,1439.5
 scr_tile,bench_write_cells_per_cycle,64
 scr_tile,bench_write_latency_cycles,18
-scr_tile,cell_area_um2,2102
+scr_tile,cell_area_um2,2032.23
 scr_tile,core_area_um2,3583.88
 scr_tile,die_area_um2,3776.95
 scr_tile,excepted_endpoints,0
 scr_tile,exceptions,1
-scr_tile,hold_slack_ns,0.006452
+scr_tile,hold_slack_ns,0.009323
 scr_tile,period_ns,1
-scr_tile,power_mw,10.1562
-scr_tile,setup_slack_ns,0.037562
+scr_tile,power_mw,9.55293
+scr_tile,setup_slack_ns,0.041514
 scr_tile,synth_cells,10433
 scr_tile,timed_endpoints,10482
-scr_tile,wire_length_um,68680
+scr_tile,wire_length_um,67900.1
 tuberose_scr,bench_idle_end_ns,2424.5
 tuberose_scr,bench_idle_start_ns,424.5
 tuberose_scr,bench_read_cells_per_cycle,64
@@ -31,16 +31,16 @@ tuberose_scr,bench_workload_end_ns,4510.5
 tuberose_scr,bench_workload_start_ns,1439.5
 tuberose_scr,bench_write_cells_per_cycle,64
 tuberose_scr,bench_write_latency_cycles,18
-tuberose_scr,cell_area_um2,5208.34
+tuberose_scr,cell_area_um2,5103.47
 tuberose_scr,core_area_um2,46666.9
 tuberose_scr,die_area_um2,87571.1
 tuberose_scr,excepted_endpoints,246
 tuberose_scr,exceptions,9
-tuberose_scr,hold_slack_ns,0.012232
+tuberose_scr,hold_slack_ns,0.012973
 tuberose_scr,max_delays_ns,1
 tuberose_scr,period_ns,1
-tuberose_scr,power_mw,165.41
-tuberose_scr,setup_slack_ns,0.012255
-tuberose_scr,synth_cells,16451
+tuberose_scr,power_mw,159.404
+tuberose_scr,setup_slack_ns,0.016625
+tuberose_scr,synth_cells,16513
 tuberose_scr,timed_endpoints,33779
-tuberose_scr,wire_length_um,1.2059e+06
+tuberose_scr,wire_length_um,1.16702e+06
