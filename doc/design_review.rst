@@ -9,13 +9,14 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the hazards of the design itself. The budgets were recomputed, and only
 faults shown by a failing case were kept (R1 to R12). The cases S1 to S5
 came from a later reading of the plan. Nothing was simulated or laid out in
-either. The fixes are in the specification (Tuberose-SCR specification) and
+either. The findings T1 to T4 came from the records and reports of release
+1.0. The fixes are in the specification (Tuberose-SCR specification) and
 the interface description (Tuberose-SCR interface).
 
 Testbench runs are named in code font (``+test=NAME``). Synthesis,
 floorplan and global route results are recorded in ``runs/``. The status
-column gives the state at release 1.0, from the clean build of commit
-ce38ff1 by ``make signoff`` (record Release sign-off): covered where every
+column gives the state at release 1.1, from the clean build of commit
+518684c by ``make signoff`` (record Release 1.1 sign-off): covered where every
 named test or run has passed, partly where a named check passes only in
 part, and open where a run has shown the case still failing.
 
@@ -163,10 +164,10 @@ part, and open where a run has shown the case still failing.
        and east-west nets under 70% of the horizontal tracks in every zone.
      - The first global route of the top, with no overflow and the usage of
        each zone recorded.
-     - covered: at the first global route of the placed top, 66.9% in the western neighbor-state zone,
-       68.5% in the eastern one and 69.9% at the chunk buffers (own check ``route-check-top``), with no
-       fault after detailed routing. The chunk zone's margin is 0.1 points, and a rebuild from another
-       synthesis of the top read 70.2% in the eastern zone (record Closure)
+     - covered: at the first global route of the placed top, 68.2% in the western neighbor-state zone,
+       69.5% in the eastern one and 69.5% at the chunk buffers (own check ``route-check-top``), with no
+       fault after detailed routing. The margin is 0.5 points, and candidate layouts of release 1.1 read
+       up to 73.4% (record Recovery)
    * - R11
      - The top registers of the plan came to about 6,400 flops (input 581,
        hub 418, four broadcast copies 1,640, read path about 2,000,
@@ -252,3 +253,47 @@ part, and open where a run has shown the case still failing.
        writes in each cycle of a round, and chunks sent after ``busy``
        reads 0 checked against the model.
      - covered
+   * - T1
+     - The README called 44,000 and 32,000 cells the specification's
+       estimates of the tile and the top. These are the planned counts of
+       the sign-off limits, and the specification's estimates are 22,000 and
+       16,000. The README gave 39,830 placed cells at the top and the
+       specification 42,845.
+     - minor
+     - Both documents give the estimates, the synthesized and the placed
+       counts from the release run, placed cells being every cell of the
+       routed level but taps, end caps, fillers, decaps, memories and tiles.
+     - The README's target table and the specification's size table, both
+       from run R-518684c.
+     - covered
+   * - T2
+     - The tag of release 1.0 was not in a clone of the repository, so the
+       release could not be found by its name.
+     - minor
+     - The README has a table of releases, each with the commit of its
+       figures and its record. Release 1.0 stays buildable from ``5d9f2b6``.
+     - The release table of the README.
+     - covered
+   * - T3
+     - The IR analysis of the top's final report found supply pin metal of
+       two chunk buffers joined to no wire or via (1.6% of one's ``VDD`` pin,
+       3.3% of the other's ``VSS`` pin). The two macros stand 1.06 um apart,
+       their grids' 2 um halos overlapped, and the straps of each stopped
+       short of the outer pin rows.
+     - minor
+     - The memory grid's halo is 0.5 um at the top and bottom edges, so
+       every pin row of every memory has straps and vias.
+     - The final report of the release build, with no such warning, and the
+       sign-off's ``grid`` and ``ir`` checks.
+     - covered
+   * - T4
+     - The top's stream port registers stood 29.2 ps from the mean clock
+       arrival against 30 ps, and the sign-off's clock check read 30.0 ps.
+     - minor
+     - The ECO stage moves stream port registers more than 20 ps after the
+       mean ahead of their leaf buffer, as it delays those more than 20 ps
+       before it.
+     - Own check ``clock-skew`` and the sign-off's ``clocks`` check on the
+       release build.
+     - covered: top stream port registers within 27.9 ps of the mean at SS by the own check and
+       27.1 ps by the sign-off, 2.1 and 2.9 ps inside the limit

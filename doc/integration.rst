@@ -10,11 +10,14 @@ memories are inside it, so the chip places a single instance. The function
 and the port protocols are given in the specification (Tuberose-SCR
 specification) and the interface description (Tuberose-SCR interface).
 
-Figures come from run R-5d9f2b6, release 1.0: a clean checkout of commit
-5d9f2b6 taken through ``make signoff`` (both levels to GDS with the ECO
+Figures come from run R-518684c, release 1.1: a clean checkout of commit
+518684c taken through ``make signoff`` (both levels to GDS with the ECO
 stage, the sign-off command at each level and every own check), ``make
-handoff`` and ``signoff run --release`` at each level (record Release
-sign-off). Each table names its run.
+handoff`` and ``signoff run --release`` at each level (record Release 1.1
+sign-off). Each table names its run. The pins of release 1.1 keep the sides,
+layers and interface groups of release 1.0, but most stand elsewhere along
+their span (up to 45 um), so a chip that placed release 1.0 must take the
+new LEF.
 
 Placement
 =========
@@ -58,19 +61,19 @@ Pins
 
 The table below is the top's part of ``pin_table.rst``, which
 ``scripts/pin_table.py`` writes in ``make handoff`` from the pin order of
-the routed top (``pin_order.csv``), run R-5d9f2b6. Spans are measured along
+the routed top (``pin_order.csv``), run R-518684c. Spans are measured along
 the side from the south-west corner of the die, in um.
 
-.. table:: ``tuberose_scr``, 1,321 signal pins, run R-5d9f2b6
+.. table:: ``tuberose_scr``, 1,321 signal pins, run R-518684c
 
    ===================  =====================================================  ====  =====  ======  ========================
    Interface            Ports                                                  Pins  Side   Layers  Span along the side (um)
    ===================  =====================================================  ====  =====  ======  ========================
    Clocks and resets    ``clk``, ``hclk``, ``rst_n``, ``hresetn``              4     south  M3 M5   204.288 to 208.728
-   Write input stream   ``wr_in_*`` (5)                                        295   west   M4 M6   104.640 to 160.152
-   Write output stream  ``wr_out_*`` (4)                                       294   east   M4 M6   104.640 to 157.088
-   Read input stream    ``rd_in_*`` (5)                                        295   west   M4 M6   46.656 to 70.816
-   Read output stream   ``rd_out_*`` (4)                                       294   east   M4 M6   49.152 to 80.856
+   Write input stream   ``wr_in_*`` (5)                                        295   west   M4 M6   104.640 to 159.960
+   Write output stream  ``wr_out_*`` (4)                                       294   east   M4 M6   104.640 to 157.600
+   Read input stream    ``rd_in_*`` (5)                                        295   west   M4 M6   46.656 to 69.432
+   Read output stream   ``rd_out_*`` (4)                                       294   east   M4 M6   49.248 to 82.464
    AHB-Lite             ``ahb_*`` (12)                                         89    south  M3 M5   203.808 to 214.584
    Test                 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  50    south  M3 M5   98.688 to 319.704
    ===================  =====================================================  ====  =====  ======  ========================
@@ -82,12 +85,12 @@ listed here, with the position of the pin's center.
 =============  =====  ======  ===============  ==========
 Pin            Side   Layer   Position (um)    Run
 =============  =====  ======  ===============  ==========
-``rst_n``      south  M5      x = 204.300      R-5d9f2b6
-``hclk``       south  M3      x = 204.345      R-5d9f2b6
-``hresetn``    south  M5      x = 204.396      R-5d9f2b6
-``clk``        south  M5      x = 208.716      R-5d9f2b6
-``scan_en``    south  M3      x = 109.089      R-5d9f2b6
-``test_mode``  south  M5      x = 109.452      R-5d9f2b6
+``hresetn``    south  M5      x = 204.300      R-518684c
+``rst_n``      south  M3      x = 204.345      R-518684c
+``hclk``       south  M5      x = 204.396      R-518684c
+``clk``        south  M5      x = 208.716      R-518684c
+``scan_en``    south  M3      x = 109.089      R-518684c
+``test_mode``  south  M5      x = 109.452      R-518684c
 =============  =====  ======  ===============  ==========
 
 ==============  ==================  ===========================================
@@ -128,13 +131,13 @@ treat the block's clock pin as a sink whose own insertion is the mean below.
 The Liberty views keep the clock source latency at zero and carry the
 insertion in their arcs.
 
-.. table:: Mean clock arrival at the top's own registers (ps), run R-5d9f2b6
+.. table:: Mean clock arrival at the top's own registers (ps), run R-518684c
 
    =========  ==============  =====  =====  =====
    Clock      Mode            SS     TT     FF
    =========  ==============  =====  =====  =====
-   ``clk``    func and shift  445.8  329.9  265.9
-   ``hclk``   func and shift  152.2  110.2  87.1
+   ``clk``    func and shift  460.3  344.9  282.2
+   ``hclk``   func and shift  151.4  110.6  88.2
    =========  ==============  =====  =====  =====
 
 The means count the 4,853 ``clk`` registers of the top, the memories'
@@ -143,36 +146,36 @@ between early and late arrival, as the handed-over constraints give them in
 their heads. Both modes use the same tree. Each handed-over file takes as
 reference pin the register nearest the mean at the corners of its timing
 session: for a session of both SS and FF, ``clk`` counts from
-``g_neighbor_state[2].u_sram.u_macro/clk`` (within 0.36 ps of the mean at
-both) and ``hclk`` from ``u_ahb_regs.held_core_ready$_SDFFE_PP0P_/CLK``
-(0.05 ps); the files of one corner name a register within 0.01 ps of that
-corner's mean.
+``u_hub.tile_nbr[147]$_DFFE_PP_/CLK`` (within 0.04 ps of the mean at both)
+and ``hclk`` from ``u_ahb_regs.snap_config[9]$_DFFE_PP_/CLK`` (0.51 ps);
+the files of one corner name a register within 0.21 ps of that corner's
+mean.
 
 The clock tree below gives the spread. Arrival is midway between early and
 late. The tile rows give the tiles' clock pins and the tiles' flops in one
 graph with the routed tile under each instance.
 
-.. generated by scripts/clock_table.py from the clock-skew check's reports of run R-5d9f2b6
+.. generated by scripts/clock_table.py from the clock-skew check's reports of run R-518684c
 
-.. table:: Clock tree in function mode (ps), run R-5d9f2b6
+.. table:: Clock tree in function mode (ps), run R-518684c
 
    ===============================  =========================  =========================  =========================
    Sinks                            SS earliest, mean, latest  TT earliest, mean, latest  FF earliest, mean, latest
    ===============================  =========================  =========================  =========================
-   ``clk``, top registers (4,841)   419.9, 445.7, 489.4        311.1, 329.8, 363.1        250.0, 265.8, 302.6
-   ``clk``, memory clock pins (13)  446.1, 458.6, 470.9        330.0, 340.7, 355.7        265.6, 275.7, 294.0
-   ``clk``, tile clock pins (8)     217.6, 223.2, 236.8        158.7, 165.5, 176.9        126.3, 134.0, 143.7
-   ``clk``, tile flops (19,256)     426.1, 438.6, 462.7        303.7, 315.4, 335.0        235.5, 247.3, 263.5
+   ``clk``, top registers (4,841)   431.0, 460.3, 488.2        324.2, 344.9, 368.2        265.2, 282.2, 304.6
+   ``clk``, memory clock pins (13)  433.7, 461.0, 468.8        329.6, 346.2, 351.1        274.4, 283.8, 289.6
+   ``clk``, tile clock pins (8)     229.4, 249.5, 258.6        169.6, 183.5, 189.8        137.6, 147.6, 152.1
+   ``clk``, tile flops (19,256)     436.0, 465.9, 487.6        312.8, 333.8, 348.4        243.7, 260.3, 271.4
    ===============================  =========================  =========================  =========================
 
-At SS the latest late arrival of any ``clk`` sink is 524.1 ps
-(``u_read_path.seed_data[124]$_DFFE_PP_``), the skew over all flops of both
-levels 73.4 ps, the tile insertion from the tile's clock pin 246.5 ps, and
-every stream port register of the top lies within 29.2 ps of the top's mean
-(own check ``clock-skew``, run R-5d9f2b6; its limits hold at SS). At TT the
-figures are 391.7 ps, 63.0 ps, 171.9 ps and 25.7 ps, and at FF 326.5 ps,
-72.5 ps, 129.7 ps and 30.0 ps. The tiles' port registers lie within 6.5 ps
-of their tile's mean at every corner. Shift uses the same tree, and the
+At SS the latest late arrival of any ``clk`` sink is 524.4 ps
+(``u_tile_7/scrambled_data[158]$_DFFE_PP_``), the skew over all flops of
+both levels 63.0 ps, the tile insertion from the tile's clock pin 249.8 ps,
+and every stream port register of the top lies within 27.9 ps of the top's
+mean (own check ``clock-skew``, run R-518684c; its limits hold at SS). At TT
+the figures are 393.7 ps, 56.9 ps, 172.1 ps and 23.4 ps, and at FF
+327.4 ps, 65.2 ps, 129.3 ps and 20.9 ps. The tiles' port registers lie
+within 9.9 ps of their tile's mean at every corner. Shift uses the same tree, and the
 sign-off gives the same arrivals in both modes.
 
 Port budgets
@@ -213,23 +216,23 @@ and its hold check is cut. ``scan_en`` and ``test_mode`` are held low by
 case analysis in function mode, so their budget is not timed there and the
 chip must keep them static.
 
-.. table:: Worst slack of the top with the tiles as Liberty (ps), sign-off of run R-5d9f2b6
+.. table:: Worst slack of the top with the tiles as Liberty (ps), sign-off of run R-518684c
 
    ======  ======  ========  ========
    Mode    Corner  Setup     Hold
    ======  ======  ========  ========
-   func    SS      +12.3     +38.0
-   func    TT      +169.4    +24.3
-   func    FF      +245.9    +12.2
-   shift   SS      +801.4    +38.0
-   shift   TT      +869.9    +24.3
-   shift   FF      +905.3    +12.2
+   func    SS      +16.6     +30.4
+   func    TT      +170.8    +19.9
+   func    FF      +252.8    +13.0
+   shift   SS      +794.2    +30.4
+   shift   TT      +864.8    +19.9
+   shift   FF      +903.1    +13.0
    ======  ======  ========  ========
 
 The worst setup path at SS is the bound of ``rst_n`` into its synchronizer.
 Flat timing of both levels in one graph, with the routed tile under each
-instance, gives setup +18.1 ps and hold +1.6 ps in function mode (own check
-``flat-timing``, run R-5d9f2b6).
+instance, gives setup +13.5 ps and hold +9.4 ps in function mode (own check
+``flat-timing``, run R-518684c).
 
 Resets
 ======
@@ -255,7 +258,7 @@ The ports behave as follows after a reset, with ``hclk`` at 400 MHz.
 * ``wr_in_tready`` rises within 48 core cycles of the later of ``rst_n``
   and ``hresetn`` rising. The four-state reset simulation of the routed
   netlists measured 21 to 24 cycles, and 3 for ``rd_in_tready`` (run
-  R-5d9f2b6).
+  R-518684c).
 * The AHB transfer whose address phase ends at the first rising ``hclk``
   edge with ``hresetn`` high completes normally.
 
@@ -280,11 +283,11 @@ Scan ports       Chains                              Clock   Flops a chain
 ``[23]``         ``hclk`` flops of the top           hclk    123
 ===============  ==================================  ======  =============
 
-The chain lengths are those of run R-5d9f2b6. A full load takes 1,204
+The chain lengths are those of run R-518684c. A full load takes 1,204
 shift cycles, set by the tile chains, which is 12.04 us at 100 MHz. The
 shorter chains must be padded by the tester. All 24 chains of the routed
 top shift 200 bits through correctly in simulation (own check
-``scan-shift-top``, run R-5d9f2b6).
+``scan-shift-top``, run R-518684c).
 
 For shift, ``test_mode`` and ``scan_en`` are driven high and ``rst_n`` is
 held high, which is the case that the shift constraints time. ``scan_en``
@@ -312,8 +315,8 @@ pitch and appear in the abstract only as stubs at the edges.
 =======  ================================  ======  ===========
 Net      M9 strap centers (um)             Straps  Run
 =======  ================================  ======  ===========
-``VSS``  x = 3.000 + 6.25 k, k = 0 to 66   67      R-5d9f2b6
-``VDD``  x = 6.125 + 6.25 k, k = 0 to 65   66      R-5d9f2b6
+``VSS``  x = 3.000 + 6.25 k, k = 0 to 66   67      R-518684c
+``VDD``  x = 6.125 + 6.25 k, k = 0 to 65   66      R-518684c
 =======  ================================  ======  ===========
 
 Bumps
@@ -333,15 +336,15 @@ Power and IR drop
 ===============================================  ============  ===========
 Figure                                           Value         Run
 ===============================================  ============  ===========
-Full write, whole block                          128.0 mW      R-5d9f2b6
-Full write, the top's own cells                  32.8 mW       R-5d9f2b6
-Full write, each tile                            10.15 mW      R-5d9f2b6
-Full write, twelve memories by rule              14.0 mW       R-5d9f2b6
-Full-rate read                                   14.2 mW       R-5d9f2b6
-Idle                                             4.2 mW        R-5d9f2b6
-Static IR drop of the top at 165.4 mW            1.46%         R-5d9f2b6
-                                                 (10.2 mV)
-Static IR drop of a tile at its 10.16 mW         0.18%         R-5d9f2b6
+Full write, whole block                          122.0 mW      R-518684c
+Full write, the top's own cells                  31.7 mW       R-518684c
+Full write, each tile                            9.54 mW       R-518684c
+Full write, twelve memories by rule              14.0 mW       R-518684c
+Full-rate read                                   14.2 mW       R-518684c
+Idle                                             4.2 mW        R-518684c
+Static IR drop of the top at 159.4 mW            1.51%         R-518684c
+                                                 (10.6 mV)
+Static IR drop of a tile at its 9.55 mW          0.18%         R-518684c
 ===============================================  ============  ===========
 
 The workload figures come from the own power check at the typical corner
@@ -349,10 +352,10 @@ The workload figures come from the own power check at the typical corner
 over the bench's windows (write: ``+test=workload``, 3,071 core cycles;
 read: ``+test=read``; idle: ``+test=idle``, 2,000 cycles) and the
 sign-off's extracted parasitics. By group, the full write is 40.9 mW in
-sequential cells, 45.8 mW combinational, 27.3 mW in the clock network and
-14.0 mW in the memories by the specification's rule. Idle is 3.3% and read
-11.1% of the full write; counting standard cells only, as the
-specification's limits do, idle is 2.7% (own check ``power-ratios``). The
+sequential cells, 41.9 mW combinational, 25.2 mW in the clock network and
+14.0 mW in the memories by the specification's rule. Idle is 3.5% and read
+11.7% of the full write; counting standard cells only, as the
+specification's limits do, idle is 2.9% (own check ``power-ratios``). The
 reports by group, with the window and activity source of each workload, are
 in ``power/`` of the hand-over. The memories' figures rest on the
 typical-only views and the rule, and are estimates.
@@ -413,27 +416,27 @@ File                                       Contents
 The project's constraints take the register nearest the mean clock arrival
 at the corners that a timing session loads, so the hand-over has a file
 for each kind of session; use the one that matches the session's corners.
-In run R-5d9f2b6 the GDS check of the hand-over found the tile's layout
+In run R-518684c the GDS check of the hand-over found the tile's layout
 under all eight instances, equal on all 54 layers, and each standalone file,
 read in a fresh timer session with the routed database and SPEF, gave the
 same worst setup and hold slack as the working constraints in a session of
 the same corners, over all paths, from the inputs and to the outputs: 120
-figures of both levels, all equal to the last digit (record Hand-over). The
-LVS netlists were not compared with the GDS.
+figures of both levels, all equal (record Release 1.1 sign-off). The LVS
+netlists were not compared with the GDS.
 
 Open items
 ==========
 
-In run R-5d9f2b6 both levels gave SIGNOFF PASS, also with ``--release``,
-and every own check passed: top port registers 29.2 ps from the mean at SS
-(at most 30; 30.0 ps at FF, where no limit applies), flat timing of both
-levels setup +18.1 ps and hold +1.6 ps, east-west usage of the band zones
-66.9%, 68.5% and 69.9% (under 70%), and the floorplan check of the placed
-top 9 of 9. What stays open for the chip:
+In run R-518684c both levels gave SIGNOFF PASS, also with ``--release``, and every own
+check passed: top port registers 27.9 ps from the mean at SS (at most 30;
+20.9 ps at FF), flat timing of both levels setup +13.5 ps and hold +9.4 ps,
+east-west usage of the band zones 68.2%, 69.5% and 69.5% (under 70%), and
+the floorplan check of the placed top 9 of 9. What stays open for the chip:
 
-* The chunk zone's margin is 0.1 points, so a change of the top may push it
-  over 70%; a rebuild from another synthesis of the top read 70.2% in the
-  eastern neighbor-state zone (record Closure).
+* The band zones' margin is 0.5 points, so a change of the top may push one
+  over 70% (record Recovery).
+* The pins of release 1.1 stand elsewhere along their spans than those of
+  release 1.0 (record Release 1.1 sign-off).
 * The memories' views are typical only, so SRAM paths, memory power and IR
   drop are estimates, and the sign-off's power counts each memory's view
   power on top of the specification's rule (record Power).

@@ -488,16 +488,18 @@ and decaps.
 ================  ========  ===============  ===========  ===========
 Level             Estimate  Trial synthesis  Synthesized  Placed
 ================  ========  ===============  ===========  ===========
-``scr_tile``      22,000    10,410           10,433       13,149
-``tuberose_scr``  16,000    13,167           16,451       42,845
-Block             192,000   96,447           99,915       148,037
+``scr_tile``      22,000    10,410           10,433       12,264
+``tuberose_scr``  16,000    13,167           16,513       38,500
+Block             192,000   96,447           99,977       136,612
 ================  ========  ===============  ===========  ===========
 
 The trial synthesis is that of the record Trial synthesis (tile commit
 b2d13e1, top commit ac4172d). The synthesized and placed counts are those
-of the whole sign-off runs of commit 8d11499, whose layout is that of
-commit dda8745. The routed ECO of commit 82cc30c adds 2,375 hold buffers
-to the top (its ECO report).
+of release 1.1 (run R-518684c, record Release 1.1 sign-off). Placed counts
+are every cell of the routed level but taps, end caps, fillers, decaps,
+memories and tiles, as the sign-off's placement check counts them. The
+sign-off limits plan 44,000 cells for the tile and 32,000 for the top, and
+bound the synthesized counts at 1.5 times those.
 
 The tile keeps its 2,407 flops and ends within 1% of its trial count. The
 top grew by 3,284 cells from the trial synthesis, with 4,964 registers

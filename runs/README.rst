@@ -33,6 +33,8 @@ tile release      0f6d155  final          +37.6 (iv)  0         +6.5 (iv)   n/r 
 top release       0f6d155  final          +12.3 (iv)  0         +12.2 (iv)  n/r        0    5,208
 tile release 2    5d9f2b6  final          +37.6 (iv)  0         +6.5 (iv)   n/r        0    2,102
 top release 2     5d9f2b6  final          +12.3 (iv)  0         +12.2 (iv)  n/r        0    5,208
+tile release 3    518684c  final          +41.5 (iv)  0         +9.3 (iv)   n/r        0    2,032
+top release 3     518684c  final          +16.6 (iv)  0         +13.0 (iv)  n/r        0    5,103
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -51,6 +53,9 @@ them. (viii) the routed layout of top route 3 taken through the ECO step,
 with the tile's views from before the tile's ECO. (ix) the ECO step
 stopped on negative setup slack (record Routed ECO). n/r: not recorded.
 
+The candidate layouts of release 1.1, each built to GDS, are in the record
+Recovery.
+
 Records
 =======
 
@@ -66,7 +71,9 @@ The records, one for each run that decided something:
 * Power
 * Top zone usage
 * Closure
-* Release sign-off
+* Release 1.0 sign-off
+* Recovery
+* Release 1.1 sign-off
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the

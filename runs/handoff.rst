@@ -3,7 +3,7 @@ Hand-over
 =========
 
 Release 1.0 was handed over by ``make handoff`` on the clean build of
-commit ``5d9f2b6`` (run R-5d9f2b6, record Release sign-off), right after
+commit ``5d9f2b6`` (run R-5d9f2b6, record Release 1.0 sign-off), right after
 ``make signoff`` on the same checkout, so every view comes from the final
 routed databases of both levels, ECO stage included. Figures below are
 from that run unless a section names another.
@@ -191,5 +191,5 @@ Not checked
 ===========
 
 The LVS netlists were not compared with the GDS. The Liberty views are not
-compared with the flat timing here (record Release sign-off gives the flat
+compared with the flat timing here (record Release 1.0 sign-off gives the flat
 timing of both levels).
