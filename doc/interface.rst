@@ -319,7 +319,12 @@ Offset  Name           Access  Reset value
 0x0C    ``STATUS``     RO      0x00000001
 0x10    ``WR_CHUNKS``  RO      0x00000000
 0x14    ``RD_CHUNKS``  RO      0x00000000
+0x18    ``SEED_CTRL``  RW      0x00000000
 ======  =============  ======  ===========
+
+``SEED_CTRL`` exists from release 1.2 on. Release 1.1 reads it as 0 and
+ignores writes to it, like any unlisted address, so software can tell the
+releases apart by writing ``force`` and reading it back.
 
 =============  =====  ==============  =====  ==================================
 Register       Bits   Field           Reset  Description
@@ -328,10 +333,11 @@ Register       Bits   Field           Reset  Description
 ``THRESH``     10:8   ``tlc``         4      TLC high threshold, 0 to 7.
 ``WEIGHT``     7:0    ``wl``          4      Wordline weight ``w_wl``.
 ``WEIGHT``     15:8   ``bl``          4      Bitline weight ``w_bl``.
-``STATUS``     0      ``busy``        1      A write to ``THRESH`` or
-                                             ``WEIGHT``, or the end of
-                                             ``hresetn``, is not yet in a
-                                             snapshot that the core holds.
+``STATUS``     0      ``busy``        1      A write to ``THRESH``,
+                                             ``WEIGHT`` or ``SEED_CTRL``, or
+                                             the end of ``hresetn``, is not
+                                             yet in a snapshot that the core
+                                             holds.
 ``STATUS``     1      ``frame_err``   0      Sticky write framing error.
                                              Cleared only by the core reset.
 ``STATUS``     2      ``core_ready``  0      The core holds a snapshot.
@@ -342,6 +348,11 @@ Register       Bits   Field           Reset  Description
 ``RD_CHUNKS``  15:0   ``count``       0      Read chunks that have left
                                              ``rd_out`` with TLAST since the
                                              core reset, wrapping.
+``SEED_CTRL``  0      ``force``       0      Write every chunk with candidate
+                                             ``index`` instead of the
+                                             cheapest one.
+``SEED_CTRL``  6:4    ``index``       0      Candidate of a forced chunk, 0
+                                             to 7.
 =============  =====  ==============  =====  ==================================
 
 Bits not listed read 0 and ignore writes.
@@ -349,18 +360,18 @@ Bits not listed read 0 and ignore writes.
 Snapshot and status
 -------------------
 
-The core scores and writes back with a snapshot of ``THRESH`` and
-``WEIGHT``. A request and acknowledge handshake between the two clock
+The core scores and writes back with a snapshot of ``THRESH``,
+``WEIGHT`` and ``SEED_CTRL``. A request and acknowledge handshake between the two clock
 domains runs continuously while the core is out of reset, one round every
 few tens of core cycles (the specification, section Configuration
-snapshot). In each round the ``hclk`` side captures ``THRESH`` and
-``WEIGHT``, and at the same edge copies the core's frame error, snapshot
+snapshot). In each round the ``hclk`` side captures ``THRESH``,
+``WEIGHT`` and ``SEED_CTRL``, and at the same edge copies the core's frame error, snapshot
 flag and chunk counts into ``STATUS[2:1]``, ``WR_CHUNKS`` and
 ``RD_CHUNKS``. These fields show the core as of the last capture, and each
 read returns fields of one capture.
 
-A write to ``THRESH`` or ``WEIGHT`` sets ``busy``, even if it leaves the
-value unchanged, and so does the end of ``hresetn``. ``busy`` clears once
+A write to ``THRESH``, ``WEIGHT`` or ``SEED_CTRL`` sets ``busy``, even if it
+leaves the value unchanged, and so does the end of ``hresetn``. ``busy`` clears once
 the core has loaded a snapshot captured after the last such event. Chunks
 whose head beat is admitted after ``busy`` has read 0 use the new values. A
 chunk admitted while ``busy`` reads 1 can use the old or the new values. A
@@ -370,6 +381,36 @@ registers in its first round after the reset.
 While the core is in reset no round runs, and ``STATUS[2:1]``,
 ``WR_CHUNKS`` and ``RD_CHUNKS`` keep the values of the last capture before
 it. After ``hresetn`` they read 0 until the first capture.
+
+Seed override
+-------------
+
+``SEED_CTRL`` lets software choose the candidate of every chunk, to
+characterize a NAND part with a known seed or where the cost misjudges a
+part. Each admitted data chunk copies ``force`` and ``index`` from the
+snapshot into its context bank, beside the thresholds. A chunk whose copy
+holds ``force`` = 1 is written back with candidate ``index``:
+
+* its tag carries ``index`` as the seed,
+* its data is scrambled with the seed of candidate ``index`` (the
+  specification, section Seed),
+* the neighbor state is updated from the data as written, so the next
+  wordline's bitline costs follow it.
+
+The tiles still score a forced chunk and the selection still runs, so the
+write latency, both throughputs and the timing of every port are those of
+a chunk chosen by cost. The read path needs no setting, because it takes
+the seed from the tag. A chunk whose copy holds ``force`` = 0 is written
+exactly as in release 1.1.
+
+The override of a chunk always comes from its own context bank, never from
+the current snapshot. The next chunk is admitted while this one is still
+being scored and can carry a newer snapshot, which does not change this
+chunk's tag or data. State beats (save) carry no seed and are not affected.
+
+Like the other registers, ``SEED_CTRL`` is cleared by ``hresetn`` and kept
+by ``rst_n``. The first round after a core reset loads it, so chunks
+admitted after a core reset alone are forced if ``force`` was 1.
 
 Resets
 ======
@@ -420,13 +461,32 @@ Registers and snapshot
 
    * - Case
      - Outcome
-   * - A write to ``THRESH`` or ``WEIGHT`` updates the register at the same
-       ``hclk`` edge as a capture
+   * - A write to ``THRESH``, ``WEIGHT`` or ``SEED_CTRL`` updates the
+       register at the same ``hclk`` edge as a capture
      - The capture holds the old value. ``busy`` stays 1, and the next round
        carries the new value.
-   * - A write to ``THRESH`` or ``WEIGHT`` while chunks are in flight
+   * - A write to ``THRESH``, ``WEIGHT`` or ``SEED_CTRL`` while chunks are
+       in flight
      - Admitted chunks keep the values they were admitted with until their
        write-back ends. Later chunks follow the ``busy`` rule above.
+   * - A write to ``SEED_CTRL`` while chunks are in flight
+     - A chunk admitted after ``busy`` reads 0 is written with the new
+       value. A chunk admitted while ``busy`` reads 1 is written wholly with
+       the old or wholly with the new value: its tag and its data always
+       agree.
+   * - The snapshot is loaded between the admissions of two back-to-back
+       chunks
+     - The earlier chunk is written with the old ``SEED_CTRL`` value, although
+       the later one is admitted before the earlier one's winner is known.
+   * - A forced chunk whose candidate has the highest cost
+     - Written with the forced candidate all the same.
+   * - ``hresetn`` alone while ``force`` = 1 and chunks flow
+     - After the reset ``SEED_CTRL`` reads 0 and ``busy`` reads 1. Chunks already
+       admitted, and chunks admitted before the next round loads, stay
+       forced. Chunks admitted after ``busy`` reads 0 are chosen by cost.
+   * - ``rst_n`` alone while ``force`` = 1
+     - ``SEED_CTRL`` keeps its value, and the chunks after the reset are
+       forced.
    * - A head beat is admitted at the same ``clk`` edge at which the core
        loads a snapshot
      - The chunk takes the snapshot from before the load.

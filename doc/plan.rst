@@ -358,6 +358,30 @@ rising. A reset of either domain alone leaves the other side able to
 finish or restart the handshake, because each side waits for the other
 side's signal to reach the value it expects.
 
+Seed override
+=============
+
+Release 1.2 adds ``SEED_CTRL`` (the interface description, section Seed
+override), which makes every chunk be written with one chosen candidate.
+Release 1.1 lacks the register. It is built as a functional change of
+release 1.1's routed top, and the tiles, the ports and every latency stay as
+they are.
+
+``force`` and ``index`` travel in the snapshot beside the thresholds, so the
+hold register and the core's snapshot grow by 4 bits, and each context bank
+keeps the chunk's own copy. The write-back reads ``base`` from the bank of
+the chunk that it writes, by its own sequence slot, and reads the override
+from the same bank entry. At the winner strobe the seed of the write-back
+becomes that of candidate ``index`` when the entry holds ``force`` = 1, and
+the seed index in the tag is taken from the entry with the rest of the
+chunk's context. The selection still runs and its result is left unused for
+a forced chunk.
+
+The override is never read from the newest bank or the live snapshot. At
+the specified latency the next chunk is admitted about 15 cycles before
+this chunk's winner is registered, and it may carry a snapshot loaded in
+between.
+
 Resets
 ======
 
