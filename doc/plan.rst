@@ -370,17 +370,19 @@ they are.
 ``force`` and ``index`` travel in the snapshot beside the thresholds, so the
 hold register and the core's snapshot grow by 4 bits, and each context bank
 keeps the chunk's own copy. The write-back reads ``base`` from the bank of
-the chunk that it writes, by its own sequence slot, and reads the override
-from the same bank entry. At the winner strobe the seed of the write-back
-becomes that of candidate ``index`` when the entry holds ``force`` = 1, and
-the seed index in the tag is taken from the entry with the rest of the
-chunk's context. The selection still runs and its result is left unused for
-a forced chunk.
+the next chunk that it writes, by its own sequence slot, and hands the
+override of the same bank entry to the selection. The selection's last
+stage registers candidate ``index`` in place of the cheapest candidate when
+that entry holds ``force`` = 1. Because the write-back takes the seed and
+the tag from that register, both follow the override, and the seed fabric,
+the keystream and the tag path stay as they are. The selection still runs
+and its result is left unused for a forced chunk.
 
 The override is never read from the newest bank or the live snapshot. At
 the specified latency the next chunk is admitted about 15 cycles before
 this chunk's winner is registered, and it may carry a snapshot loaded in
-between.
+between. The write-back's slot is that of the chunk in the selection's last
+stage, because the previous write-back started at least 64 cycles earlier.
 
 Resets
 ======
