@@ -231,6 +231,7 @@ include tools/scan.mk
 include check.mk
 include signoff.mk
 include flow/handoff/handoff.mk
+include eco.mk
 
 clean-tile:
 	rm -rf $(TILE) $(TILE_SYNTH)

@@ -1,0 +1,22 @@
+# release 1.2: the seed override as a functional change of release 1.1's routed top
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*/*.sv))
+$(eval $(call content_hashes,$(ECO)/hash))
+eco_hashes = $(foreach file,$(1),$(ECO)/hash/$(file).sha)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+# release 1.1's sources are copied and patched, so that rtl/ and tb/ stay as they are
+$(ECO_SRC)/applied: $(call eco_hashes,$(ECO_BASE_FILES) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch; \
+	done
+	find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | { ! grep .; }
+	printf '%s\n' $(ECO_PATCHES) > $@
