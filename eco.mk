@@ -20,3 +20,16 @@ $(ECO_SRC)/applied: $(call eco_hashes,$(ECO_BASE_FILES) $(ECO_PATCHES))
 	done
 	find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | { ! grep .; }
 	printf '%s\n' $(ECO_PATCHES) > $@
+
+# synthesis of the patched top, with release 1.1's settings and tile views
+ECO_SYNTH = $(ECO)/synth
+ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/tuberose_scr.v
+
+$(ECO_SYNTH)/tuberose_scr.v: $(ECO_SRC)/applied $(call eco_hashes,$(TOP_SYNTH_SDC) flow/common.mk tools/tools.mk \
+  tools/synth.tcl $(TILE_VIEWS)/scr_tile_slow.lib $(TILE_VIEWS)/scr_tile.lef)
+	@echo "synthesis: patched tuberose_scr, log in $(ECO_SYNTH)/synth.log"
+	@export SLOW_LIBERTY="$(TOP_SYNTH_LIBERTY)" CELL_LEF="$(TOP_SYNTH_LEF)"; \
+	  $(call synthesize,tuberose_scr,$(ECO_SYNTH),constraints/tuberose_scr.func.sdc,$(ECO_TOP_RTL))
