@@ -8,6 +8,49 @@ synth = "build/eco/synth/tuberose_scr.v"
 def = "build/tuberose_scr_eco/results/6_final.def"
 gds = "build/tuberose_scr_eco/results/6_final.gds"
 
+# the change starts from release 1.1's routed top, as signed off, and keeps its pins, outline and placement
+[frozen]
+start = "build/tuberose_scr/results/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the removed cells computed the old next state of the changed registers and drive nothing after the edit, which sweeps them"
+# begin generated swept cells: scripts/eco_frozen_except.py writes this part, do not edit it by hand
+except = [
+  "_21376_",
+  "_21377_",
+  "_21859_",
+  "_21860_",
+  "_22092_",
+  "_22100_",
+  "_22101_",
+  "_22102_",
+  "_22103_",
+  "_22124_",
+  "_22125_",
+  "_22127_",
+  "_22128_",
+  "_22130_",
+  "_22131_",
+  "hold34295",
+  "hold34296",
+  "hold36593",
+]
+# end generated swept cells
+
+# the change's own targets: about 1% of the top's 38,500 placed cells added, hold and repair buffers
+# included; no cell of release 1.1 moved but a resized one that legalization shifts; at most 3% of the
+# 42,067 signal nets of release 1.1's routed top routed again
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1262
+
 # modes
 [[mode]]
 name = "func"
