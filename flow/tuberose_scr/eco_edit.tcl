@@ -42,6 +42,24 @@ proc is_repeater { inst } {
   regexp {^(BUF|HB)} [$master getName]
 }
 
+# one input and one output: a buffer, a delay cell or an inverter
+proc is_single_stage { inst } {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
 proc input_net { inst } {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -696,28 +714,104 @@ foreach name $gates {
     SE on [$best getName]"
 }
 
-# scan: each new flop shifts in its clock's chains, ahead of the nearest existing flop of that clock
-set stitched {}
+# Scan: the top's own chains are traced back from their output ports, so that each new flop joins a chain
+# of its clock and the chains of a clock stay within one flop of each other, as the stitching left them.
+set chain_of {}
+set chain_flops {}
+set chain_clock {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set members {}
+  set through_block 0
+  while {$net ne "NULL"} {
+    if {[llength [lmap port [$net getBTerms] {expr {[$port getIoType] eq "INPUT" ? $port : [continue]}}]]} break
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "eco: scan chain $chain stops at net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set through_block 1
+      break
+    }
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      if {[dict exists $chain_of [$inst getName]]} {
+        error "eco: scan chain $chain passes [$inst getName] twice"
+      }
+      lappend members $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[is_single_stage $inst]} {
+      set net [input_net $inst]
+    } else {
+      error "eco: scan chain $chain runs through [$inst getName]"
+    }
+  }
+  if {$through_block || ![llength $members]} continue
+  foreach inst $members {
+    dict set chain_of [$inst getName] $chain
+  }
+  dict set chain_flops $chain $members
+  dict set chain_clock $chain [clock_port [[[lindex $members 0] findITerm CLK] getNet]]
+}
+if {![dict size $chain_flops]} {
+  error "eco: no scan chain of the top's own flops traced"
+}
+
+# Each clock's chains may grow to one flop over the mean length that they will have, and the pairs of new
+# flop and chain are taken nearest first.
+set new_by_clock {}
 foreach name $flops {
   lassign [dict get $cells $name] inst
-  set point [center $inst]
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {$port eq ""} {
     error "eco: [$inst getName] has no clock port"
   }
-  set best ""
-  foreach other [$block getInsts] {
-    if {![string match SDF* [[$other getMaster] getName]] || $other eq $inst} continue
-    if {[string match eco_* [$other getName]] || [lsearch $flops [$other getName]] >= 0} continue
-    set gap [distance [center $other] $point]
-    if {$best ne "" && $gap >= $best_distance} continue
-    if {[clock_port [[$other findITerm CLK] getNet]] ne $port} continue
-    set best $other
-    set best_distance $gap
+  dict lappend new_by_clock $port $name
+}
+set room {}
+set chain_lengths_before {}
+dict for {port names} $new_by_clock {
+  set chains [lmap {chain clock} $chain_clock {expr {$clock eq $port ? $chain : [continue]}}]
+  if {![llength $chains]} {
+    error "eco: no scan chain of clock $port"
   }
-  if {$best eq ""} {
-    error "eco: no existing flop of $port for [$inst getName]"
+  set total [llength $names]
+  foreach chain $chains {
+    incr total [llength [dict get $chain_flops $chain]]
+    dict set chain_lengths_before $chain [llength [dict get $chain_flops $chain]]
   }
+  set longest [expr {($total + [llength $chains] - 1) / [llength $chains]}]
+  foreach chain $chains {
+    dict set room $chain [expr {$longest - [llength [dict get $chain_flops $chain]]}]
+  }
+}
+set pairs {}
+foreach name $flops {
+  lassign [dict get $cells $name] inst
+  set point [center $inst]
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  dict for {chain members} $chain_flops {
+    if {[dict get $chain_clock $chain] ne $port} continue
+    set best ""
+    foreach other $members {
+      set gap [distance [center $other] $point]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $other
+        set best_distance $gap
+      }
+    }
+    lappend pairs [list $best_distance $name $chain $best]
+  }
+}
+set stitched {}
+set placed_in {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair gap name chain best
+  if {[dict exists $placed_in $name] || [dict get $room $chain] <= 0} continue
+  dict set placed_in $name $chain
+  dict incr room $chain -1
+  lassign [dict get $cells $name] inst
   set shift_in [[$best findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
@@ -728,7 +822,12 @@ foreach name $flops {
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect $output
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  lappend stitched [list [$inst getName] $port [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]]]
+  lappend stitched [list [$inst getName] $chain [$best getName] [format %.1f [expr {$gap / double($dbu)}]]]
+}
+foreach name $flops {
+  if {![dict exists $placed_in $name]} {
+    error "eco: no room in the chains for $name"
+  }
 }
 
 # nets whose pins changed, for the routing stage
@@ -779,9 +878,13 @@ puts $report "clocks of the new cells"
 foreach entry $clock_report {
   puts $report [format "  %-44s %-4s on %s" {*}$entry]
 }
-puts $report "scan: each new flop ahead of an existing flop of its clock"
+puts $report "scan: each new flop ahead of an existing flop of its clock, in chains that stay within one flop"
 foreach entry $stitched {
-  puts $report [format "  %-44s %-5s ahead of %-44s %6s um" {*}$entry]
+  puts $report [format "  %-44s chain %-3s ahead of %-44s %6s um" {*}$entry]
+}
+dict for {chain before} $chain_lengths_before {
+  set added [llength [lmap entry $stitched {expr {[lindex $entry 1] == $chain ? 1 : [continue]}}]]
+  puts $report [format "  chain %-3s %-5s %4d flops, %d added" $chain [dict get $chain_clock $chain] [expr {$before + $added}] $added]
 }
 close $report
 puts [exec cat $::env(ECO_REPORT)]
