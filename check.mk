@@ -27,16 +27,21 @@ check-model:
 check-lock:
 	$(SIGNOFF) lock
 
-# both levels build and run the same bench and draw their own mutants, so they go side by side
-.PHONY: check-bench-tile check-bench-top
-check-bench:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target check-bench-tile check-bench-top
+# Release 1.1's RTL is frozen and its bench locked, so its coverage and mutants run in make signoff alone.
+# The patched sources of release 1.2 get every bench check here. The three runs go side by side.
+.PHONY: check-bench-tile check-bench-top check-bench-eco
+check-bench: eco-sources
+	$(MAKE) --no-print-directory -j 3 --output-sync=target check-bench-tile check-bench-top check-bench-eco
 
 check-bench-tile:
-	$(SIGNOFF) run signoff/scr_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/scr_tile
+	$(SIGNOFF) run signoff/scr_tile.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(SIGNOFF_CI)/scr_tile
 
 check-bench-top:
-	$(SIGNOFF) run signoff/tuberose_scr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/tuberose_scr
+	$(SIGNOFF) run signoff/tuberose_scr.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(SIGNOFF_CI)/tuberose_scr
+
+check-bench-eco:
+	$(SIGNOFF) run signoff/tuberose_scr_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_CI)/tuberose_scr_eco
 
 # global placement stops on an unconstrained endpoint, an unmatched name, an illegal macro or a loose supply
 check-place: global-place-tile

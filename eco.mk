@@ -109,3 +109,4 @@ eco-frozen-list: $(ECO_REPORTS)/7_1_edit.txt
 	python3 scripts/eco_frozen_except.py --report $< --config signoff/tuberose_scr_eco.toml --check
 $(ECO_REPORTS)/7_1_edit.txt: $(ECO_RESULTS)/7_1_edit.odb
 	test -s $@
+include flow/checks/eco_checks.mk

@@ -1,9 +1,10 @@
 # The whole sign-off, outside CI: both levels rebuilt to GDS with their hand-off views, the sign-off
 # command at each level, the tile first because the top's run asks for the tile's pass, and the checks
-# that the command does not make, on the routed netlists and databases.
+# that the command does not make, on the routed netlists and databases. Release 1.2's change of the
+# routed top follows, with its own sign-off configuration and the same checks on the changed top.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES)
-SIGNOFF_PARTS = signoff-build signoff-tile signoff-top own-checks
+SIGNOFF_PARTS = signoff-build signoff-tile signoff-top own-checks signoff-build-eco signoff-eco eco-own-checks
 # activity is no check: it simulates the routed netlists for the power check that follows it
 OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing clock-skew shares tile-utilization bump-sources \
   sram-enables reset-four-state activity power-ratios floorplan-check-top route-check-top
@@ -33,6 +34,13 @@ signoff-tile:
 
 signoff-top:
 	$(SIGNOFF) run signoff/tuberose_scr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr
+
+signoff-build-eco:
+	$(MAKE) --no-print-directory eco-sources eco-synth
+	$(MAKE) --no-print-directory eco-top eco-picture eco-frozen-list
+
+signoff-eco:
+	$(SIGNOFF) run signoff/tuberose_scr_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr_eco
 
 # each own check runs even when an earlier one fails
 own-checks:

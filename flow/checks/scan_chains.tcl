@@ -1,0 +1,190 @@
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+proc is_repeater { inst } {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
+proc repeater_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_driver { net } {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] > 1} {
+    error "net [$net getName] has [llength $drivers] drivers"
+  }
+  if {[llength $drivers] == 0} {
+    return NULL
+  }
+  return [lindex $drivers 0]
+}
+
+proc input_port { net } {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+# the clock port behind a clock pin, through clock gates and the tree's buffers
+proc clock_port { net } {
+  set seen {}
+  while {$net ne "NULL" && $net ni $seen} {
+    lappend seen $net
+    set port [input_port $net]
+    if {$port ne "NULL"} {
+      return [$port getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [repeater_input $inst]
+    } else {
+      break
+    }
+  }
+  error "no clock port behind net [$net getName]"
+}
+
+proc plain_name { inst } {
+  string map {\\ {}} [$inst getName]
+}
+
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend outputs $index
+  }
+}
+if {![llength $outputs]} {
+  error "no scan_out port"
+}
+
+# each chain from its output port back to its input port
+set report {}
+set flop_count 0
+set on_chain {}
+foreach index [lsort -integer $outputs] {
+  set start "scan_in\[$index\]"
+  if {[$block findBTerm $start] eq "NULL"} {
+    error "chain $index has no port $start"
+  }
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set flops {}
+  set tiles {}
+  set seen {}
+  while 1 {
+    if {$net eq "NULL"} {
+      error "chain $index is open: a pin on its way back to $start has no net"
+    }
+    if {$net in $seen} {
+      error "chain $index loops at net [$net getName]"
+    }
+    lappend seen $net
+    set port [input_port $net]
+    if {$port ne "NULL"} {
+      if {[$port getName] ne $start} {
+        error "chain $index starts at [$port getName], not at $start"
+      }
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "chain $index stops at net [$net getName], which nothing drives"
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set pin [[$driver getMTerm] getName]
+    if {[$master isBlock]} {
+      if {![regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
+        error "chain $index passes [plain_name $inst]/$pin, which is no chain output"
+      }
+      set tiles [linsert $tiles 0 [list $inst $inner]]
+      set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
+    } elseif {[string match SDF* [$master getName]]} {
+      if {[dict exists $on_chain $inst]} {
+        error "chain $index passes [plain_name $inst], which chain [dict get $on_chain $inst] holds"
+      }
+      dict set on_chain $inst $index
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [repeater_input $inst]
+    } else {
+      error "chain $index passes [plain_name $inst]/$pin ([$master getName]), neither a repeater nor a scan flop"
+    }
+  }
+
+  # a chain runs through one tile or through flops of a single clock
+  if {[llength $tiles] && [llength $flops]} {
+    error "chain $index holds [llength $flops] flops and [llength $tiles] tiles"
+  }
+  if {[llength $tiles] > 1} {
+    error "chain $index passes [llength $tiles] tiles"
+  }
+  if {[llength $tiles]} {
+    lassign [lindex $tiles 0] inst inner
+    set clock [clock_port [[$inst findITerm clk] getNet]]
+    set name [plain_name $inst]
+    lappend report [list $index $clock 0 "$name/scan_in\[$inner\]" "$name/scan_out\[$inner\]"]
+    continue
+  }
+  if {![llength $flops]} {
+    error "chain $index holds no flop"
+  }
+  set clocks [lsort -unique [lmap inst $flops {clock_port [[$inst findITerm CLK] getNet]}]]
+  if {[llength $clocks] != 1} {
+    error "chain $index mixes clocks $clocks"
+  }
+  incr flop_count [llength $flops]
+  lappend report [list $index [lindex $clocks 0] [llength $flops] [plain_name [lindex $flops 0]] \
+    [plain_name [lindex $flops end]]]
+}
+
+# every scan flop on exactly one chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$scan_flops != $flop_count} {
+  error "$flop_count flops on the chains, $scan_flops scan flops in the design"
+}
+
+set file [open $::env(CHAIN_REPORT) w]
+puts $file "chain clock flops first last"
+foreach line $report {
+  puts $file [join $line " "]
+}
+close $file
+puts "scan chains: [llength $report], $flop_count flops"
