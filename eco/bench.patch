@@ -1,5 +1,5 @@
---- a/tb/scr_ref_pkg.sv	2026-12-24 05:32:04.876541410 +0000
-+++ b/tb/scr_ref_pkg.sv	2026-12-24 05:32:04.879262103 +0000
+--- a/tb/scr_ref_pkg.sv	2026-12-24 06:15:11.461745785 +0000
++++ b/tb/scr_ref_pkg.sv	2026-12-24 06:15:11.464949402 +0000
 @@ -223,6 +223,20 @@
      end
    endfunction
@@ -21,8 +21,8 @@
    function automatic int state_macro(input int chunk);
      /*verilator no_inline_task*/
      return chunk % 8;
---- a/tb/tuberose_scr_tb.sv	2026-12-24 05:32:04.876612133 +0000
-+++ b/tb/tuberose_scr_tb.sv	2026-12-24 05:32:04.879351731 +0000
+--- a/tb/tuberose_scr_tb.sv	2026-12-24 06:15:11.461842235 +0000
++++ b/tb/tuberose_scr_tb.sv	2026-12-24 06:15:11.465039150 +0000
 @@ -25,9 +25,13 @@
    localparam logic [7:0] ADDRESS_STATUS = 8'h0C;
    localparam logic [7:0] ADDRESS_WR_CHUNKS = 8'h10;
@@ -382,7 +382,7 @@
          ahb_write(8'(address), random32());
        end
      end
-@@ -3014,6 +3214,605 @@
+@@ -3014,6 +3214,647 @@
      check_counts();
    endtask
  
@@ -757,6 +757,48 @@
 +    read_back_loop();
 +    check_state_by_save();
 +    check_counts();
++    force_dropped_before_heads();
++  endtask
++
++  // Writes that drop force and change the index are placed a few cycles ahead of a head, again and again. Sooner
++  // or later a capture lands just before an admission, and that chunk must still be written wholly with one value.
++  task automatic force_dropped_before_heads();
++    logic [23:0] page;
++    logic [31:0] value;
++    int first_serial;
++    int serial;
++    int offset;
++    int index;
++    int id;
++    start_run('{thresh_qlc: 4'd8, thresh_tlc: 3'd4, weight_wl: 8'd3, weight_bl: 8'd12});
++    page = random_page();
++    index = random_below(8);
++    program_seed(seed_value(1'b1, index));
++    first_serial = chunk_serial;
++    /*verilator unroll_disable*/
++    for (int chunk = 0; chunk < 160; chunk++) begin
++      queue_random_chunk(page + 24'(chunk / 32), chunk % 32);
++    end
++    while (chunk_serial < first_serial + 150) begin
++      offset = 42 + random_below(17);
++      serial = (frame_state == FRAME_CHUNK && frame_count >= offset) ? chunk_serial + 1 : chunk_serial;
++      while (!(chunk_serial == serial && frame_state == FRAME_CHUNK && frame_count >= offset)) begin
++        @(negedge clk);
++      end
++      value = seed_value(1'b0, (index + 1 + random_below(7)) % 8);
++      ahb_post(1'b1, ADDRESS_SEED_CTRL, value, id);
++
++      // force again after the next head
++      while (!(chunk_serial > serial && frame_state == FRAME_CHUNK && frame_count >= 8)) begin
++        @(negedge clk);
++      end
++      index = random_below(8);
++      ahb_write(ADDRESS_SEED_CTRL, seed_value(1'b1, index));
++      wait_settled();
++    end
++    wait_write_drained();
++    check_state_by_save();
++    check_counts();
 +  endtask
 +
 +  task automatic run_seed_resets();
@@ -988,7 +1030,7 @@
    // each run sits in a process of its own, which keeps the compiled simulator small
    initial begin
      wait (run_started);
-@@ -3111,6 +3910,109 @@
+@@ -3111,6 +3952,109 @@
      end
    end
  
@@ -1098,7 +1140,7 @@
    // bench start
    function automatic void init_bench();
      failed = 0;
-@@ -3176,6 +4078,16 @@
+@@ -3176,6 +4120,16 @@
      change_pending = 0;
      status_copy_reset = 1;
      change_time = 0.0;
@@ -1115,7 +1157,7 @@
      write_queue.delete();
      write_presenting = 0;
      write_taken = 0;
-@@ -3253,10 +4165,17 @@
+@@ -3253,10 +4207,17 @@
      if (!reference_self_test()) begin
        fail("bench: keystream reference does not give the specified sequence for seed 1");
      end
@@ -1134,7 +1176,7 @@
      void'($value$plusargs("limit_ns=%f", limit_ns));
      fork
        begin
-@@ -3266,7 +4185,7 @@
+@@ -3266,7 +4227,7 @@
      join_none
      power_on();
      run_started = 1;
