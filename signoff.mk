@@ -39,8 +39,9 @@ signoff-build-eco:
 	$(MAKE) --no-print-directory eco-sources eco-synth
 	$(MAKE) --no-print-directory eco-top eco-picture eco-frozen-list
 
+# the change is what the chip takes next, so it is judged by the release bars
 signoff-eco:
-	$(SIGNOFF) run signoff/tuberose_scr_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr_eco
+	$(SIGNOFF) run signoff/tuberose_scr_eco.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr_eco
 
 # each own check runs even when an earlier one fails
 own-checks:

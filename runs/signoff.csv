@@ -44,3 +44,32 @@ tuberose_scr,setup_slack_ns,0.016625
 tuberose_scr,synth_cells,16513
 tuberose_scr,timed_endpoints,33779
 tuberose_scr,wire_length_um,1.16702e+06
+tuberose_scr-eco,bench_idle_end_ns,2424.5
+tuberose_scr-eco,bench_idle_start_ns,424.5
+tuberose_scr-eco,bench_read_cells_per_cycle,64
+tuberose_scr-eco,bench_read_end_ns,5614.5
+tuberose_scr-eco,bench_read_latency_cycles,4
+tuberose_scr-eco,bench_read_start_ns,3055.5
+tuberose_scr-eco,bench_seed_read_cells_per_cycle,64
+tuberose_scr-eco,bench_seed_read_latency_cycles,4
+tuberose_scr-eco,bench_seed_write_cells_per_cycle,64
+tuberose_scr-eco,bench_seed_write_end_ns,22231.5
+tuberose_scr-eco,bench_seed_write_latency_cycles,18
+tuberose_scr-eco,bench_seed_write_start_ns,19160.5
+tuberose_scr-eco,bench_workload_end_ns,4510.5
+tuberose_scr-eco,bench_workload_start_ns,1439.5
+tuberose_scr-eco,bench_write_cells_per_cycle,64
+tuberose_scr-eco,bench_write_latency_cycles,18
+tuberose_scr-eco,cell_area_um2,5120.29
+tuberose_scr-eco,core_area_um2,46666.9
+tuberose_scr-eco,die_area_um2,87571.1
+tuberose_scr-eco,excepted_endpoints,262
+tuberose_scr-eco,exceptions,9
+tuberose_scr-eco,hold_slack_ns,0.012973
+tuberose_scr-eco,max_delays_ns,1
+tuberose_scr-eco,period_ns,1
+tuberose_scr-eco,power_mw,159.481
+tuberose_scr-eco,setup_slack_ns,0.016498
+tuberose_scr-eco,synth_cells,16518
+tuberose_scr-eco,timed_endpoints,33881
+tuberose_scr-eco,wire_length_um,1.17226e+06
