@@ -109,4 +109,22 @@ eco-frozen-list: $(ECO_REPORTS)/7_1_edit.txt
 	python3 scripts/eco_frozen_except.py --report $< --config signoff/tuberose_scr_eco.toml --check
 $(ECO_REPORTS)/7_1_edit.txt: $(ECO_RESULTS)/7_1_edit.odb
 	test -s $@
+
+# worst slack at the registers that the change touched and at its new ones, on both final layouts
+.PHONY: eco-paths
+ECO_PATH_GROUPS = winner u_select.winner* read_data u_ahb_regs.ahb_hrdata* changed u_ahb_regs.changed* \
+  seed_register u_ahb_regs.seed_* write_decode u_ahb_regs.write_* hold_register u_ahb_regs.snap_config* \
+  snapshot u_snapshot.* banks u_chunk_control.bank_*
+eco-paths: $(ECO_REPORTS)/paths_release.txt $(ECO_REPORTS)/paths_eco.txt
+
+$(ECO_REPORTS)/paths_%.txt: flow/tuberose_scr/eco_paths.tcl
+	@mkdir -p $(@D) $(ECO_TOP)/paths_$*/logs $(ECO_TOP)/paths_$*/objects
+	ECO_PATHS_REPORT=$(CURDIR)/$@ ECO_PATH_GROUPS="$(ECO_PATH_GROUPS)" \
+	  $(ECO_ORFS) RESULTS_DIR=$(CURDIR)/$(if $(filter release,$*),$(TOP_RESULTS),$(ECO_RESULTS)) \
+	  LOG_DIR=$(CURDIR)/$(ECO_TOP)/paths_$*/logs OBJECTS_DIR=$(CURDIR)/$(ECO_TOP)/paths_$*/objects \
+	  run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/eco_paths.tcl RUN_LOG_NAME_STEM=paths
+	test -s $@
+$(ECO_REPORTS)/paths_release.txt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+$(ECO_REPORTS)/paths_eco.txt: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
+
 include flow/checks/eco_checks.mk
