@@ -10,6 +10,14 @@ memories are inside it, so the chip places a single instance. The function
 and the port protocols are given in the specification (Tuberose-SCR
 specification) and the interface description (Tuberose-SCR interface).
 
+Release 1.2 adds the ``SEED_CTRL`` register (the interface description,
+section Seed override) as a change of release 1.1's routed top. Its
+outline, pins, pin order, supply straps, memories and tiles are release
+1.1's, and every cell of release 1.1 that it keeps stands where it stood, so a chip that
+placed release 1.1 takes release 1.2's views with no change of placement or
+wiring to the block. Release 1.2's own figures come from run R-1c64f7d (record Release 1.2
+change). The tables below give release 1.1's, each with its run.
+
 Figures come from run R-518684c, release 1.1: a clean checkout of commit
 518684c taken through ``make signoff`` (both levels to GDS with the ECO
 stage, the sign-off command at each level and every own check), ``make
@@ -283,7 +291,10 @@ Scan ports       Chains                              Clock   Flops a chain
 ``[23]``         ``hclk`` flops of the top           hclk    123
 ===============  ==================================  ======  =============
 
-The chain lengths are those of run R-518684c. A full load takes 1,204
+The chain lengths are those of run R-518684c. In release 1.2 the 16 new
+``clk`` flops join chains 16 to 22, which then hold 694 flops (16 to 21)
+and 693 (22), and the 9 new ``hclk`` flops join chain 23, which then holds
+132 (run R-1c64f7d). A full load takes 1,204
 shift cycles, set by the tile chains, which is 12.04 us at 100 MHz. The
 shorter chains must be padded by the tester. All 24 chains of the routed
 top shift 200 bits through correctly in simulation (own check
@@ -382,7 +393,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes one folder a level under ``build/handoff/`` from the
-final routed databases. The chip needs the top's folder, and the tile's
+final routed databases, and release 1.2's views of both levels in
+``build/handoff/tuberose_scr-1.2``, where the tile's files are release
+1.1's. The chip needs the top's folder, and the tile's
 folder for LVS and for timing the top flat.
 
 =========================================  ==================================================
@@ -454,3 +467,6 @@ the floorplan check of the placed top 9 of 9. What stays open for the chip:
   test patterns or fault coverage were produced.
 * Top mutant 14 (tile clocks left running) survives the sign-off's mutant
   runs; it changes power only (record Closure).
+* Release 1.2's new flops join chains far from some of them, so the longest
+  scan connection of the change runs about 199 um across the band, and its
+  shift paths carry hold buffers (record Release 1.2 change).

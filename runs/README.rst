@@ -35,6 +35,7 @@ tile release 2    5d9f2b6  final          +37.6 (iv)  0         +6.5 (iv)   n/r 
 top release 2     5d9f2b6  final          +12.3 (iv)  0         +12.2 (iv)  n/r        0    5,208
 tile release 3    518684c  final          +41.5 (iv)  0         +9.3 (iv)   n/r        0    2,032
 top release 3     518684c  final          +16.6 (iv)  0         +13.0 (iv)  n/r        0    5,103
+top change 1.2    1c64f7d  final (x)      +16.5 (iv)  0         +13.0 (iv)  n/r        0    5,120
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -51,7 +52,9 @@ router's capacity after the layer adjustment, at the top's detailed-routed
 runs; every gcell edge still had free tracks, and detailed routing took
 them. (viii) the routed layout of top route 3 taken through the ECO step,
 with the tile's views from before the tile's ECO. (ix) the ECO step
-stopped on negative setup slack (record Routed ECO). n/r: not recorded.
+stopped on negative setup slack (record Routed ECO). (x) release 1.2's
+change of the routed top of release 1.1 (record Release 1.2 change).
+n/r: not recorded.
 
 The candidate layouts of release 1.1, each built to GDS, are in the record
 Recovery.
@@ -74,7 +77,11 @@ The records, one for each run that decided something:
 * Release 1.0 sign-off
 * Recovery
 * Release 1.1 sign-off
+* Release 1.2 change
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the
 routed top's is scaled to 1,100 pixels wide by ImageMagick's ``convert``.
+The picture of release 1.2's change marks the cells that it added, drawn by
+``flow/tuberose_scr/eco_picture.tcl`` in ``make eco-picture`` and scaled the
+same way.

@@ -11,6 +11,20 @@ streams, the seed selection and the AHB-Lite registers.
 
 ![Routed top with its eight tiles](runs/tuberose_scr_routed.png)
 
+Release 1.2 adds the `SEED_CTRL` register, which makes every chunk be
+written with one chosen candidate, as a functional change of release 1.1's
+routed top: patches in `eco/` to a copy of the sources, a scripted edit of
+the signed-off database, and a sign-off configuration of its own
+(`signoff/tuberose_scr_eco.toml`). Outline, pins, tiles and every kept cell
+are release 1.1's. It takes its figures from commit `1c64f7d` (run
+R-1c64f7d, record Release 1.2 change): a clean checkout of it was taken
+through `make signoff`, which rebuilt release 1.1 and its change and gave
+SIGNOFF PASS for the tile, release 1.1's top and the change (the last with
+`--release`), with every own check passed on both tops, and `make handoff`
+wrote release 1.2's views beside release 1.1's. The change added 143 cells
+(25 flops), removed 18 that drove nothing, moved and resized none of release
+1.1, and routed 874 of the 42,067 signal nets again.
+
 Release 1.1 takes its figures from commit `518684c` (run R-518684c). A
 clean checkout of it was taken through `make signoff` in one invocation:
 both levels to GDS with the ECO stage, SIGNOFF PASS from the sign-off
@@ -30,14 +44,19 @@ fewer), 10% less standard-cell power at full write (5.3% less), and at most
 |---|---|---|
 | 1.0 | `5d9f2b6` | Release 1.0 sign-off |
 | 1.1 | `518684c` | Release 1.1 sign-off, Recovery |
+| 1.2 | `1c64f7d` | Release 1.2 change |
 
 Each release builds from its commit with `make signoff` and `make handoff`.
+Release 1.2's commit also builds release 1.1, from which its change starts.
 
 ## Targets and results
 
-Figures come from the clean build of commit `518684c` (run R-518684c,
-record Release 1.1 sign-off), testbench figures from the sign-off bench of
-the same run, and power from the own power check of that run.
+Figures come from the clean build of commit `1c64f7d` (run R-1c64f7d,
+record Release 1.2 change): the top's from the changed top of release 1.2,
+with release 1.1's figure of run R-518684c in parentheses where it differs,
+and the tile's, which release 1.2 keeps, from the same run. Testbench
+figures come from the sign-off bench of the run, and power from the own
+power check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,31 +66,37 @@ the same run, and power from the own power check of that run.
 | Read latency | at most 6 cycles | 4 | sign-off bench, `+test=read` |
 | `wr_in_tready` after `rst_n` rises | at most 48 core cycles | 21 to 24 | four-state reset simulation, routed netlist |
 | Tile setup and hold slack | at least 0 | +41.5 ps at SS, +9.3 ps at FF | tile sign-off |
-| Top setup and hold slack | at least 0 | +16.6 ps at SS, +13.0 ps at FF | top sign-off |
-| Flat timing of both levels | at least 0 | setup +13.5 ps (`rst_n`), hold +9.4 ps | own check `flat-timing` |
+| Top setup and hold slack | at least 0 | +16.5 ps at SS, +13.0 ps at FF (+16.6, +13.0) | sign-off of the change |
+| Flat timing of both levels | at least 0 | setup +13.4 ps (`rst_n`), hold +9.4 ps (+13.5, +9.4) | own check `flat-timing` |
 | Tile insertion delay | at most 350 ps | 249.8 ps | own check `clock-skew` |
 | Block insertion delay | at most 595 ps | 524.4 ps | own check `clock-skew` |
-| Skew over the block | at most 100 ps | 63.0 ps | own check `clock-skew` |
-| Port registers from their level's mean arrival | at most 30 ps | top 27.9 ps, tiles 9.9 ps (sign-off 27.1 and 9.2 ps) | own check `clock-skew`, sign-off `clocks` |
+| Skew over the block | at most 100 ps | 62.9 ps (63.0) | own check `clock-skew` |
+| Port registers from their level's mean arrival | at most 30 ps | top 27.6 ps (27.9), tiles 9.9 ps; sign-off 26.9 ps (27.1) and 9.2 ps | own check `clock-skew`, sign-off `clocks` |
 | Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.51%, tile 0.18% | sign-off `ir` (memories counted at view plus rule power) |
 | Idle standard-cell power | at most 15% of full write | 2.9% | own check `power-ratios` |
 | Full-rate read power | at most 25% of full write | 11.7% | own check `power-ratios` |
-| Full write power | reported | 122.0 mW (standard cells 108.0, memories 14.0 by the rule), 159.4 mW in the sign-off | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
+| Full write power | reported | 122.1 mW (standard cells 108.1, memories 14.0 by the rule), 159.5 mW in the sign-off (122.0, 159.4) | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
 | Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares` |
 | SLVT share | at most 35% at each level | tile 2.5%, top 9.2% | own check `shares` |
 | Tile utilization at start | 52% | 52.0% | own check `tile-utilization` |
 | Die area | tile at most 3,777 um2, top at most 87,572 um2 | 3,776.9 and 87,571.1 um2 | sign-off `goals` |
 | SRAM enables only on access | every macro, netlist simulation | 12 of 12 | own check `sram-enables` |
 | Control outputs known after each reset | none unknown | none unknown | own check `reset-four-state` |
-| Scan chains shift | every chain | 24 of 24 (tiles 2 each, top 8) | own check `scan-shift-top` |
-| East-west track usage per band zone | under 70% | 68.2%, 69.5%, 69.5% (neighbor state west and east, chunk buffers) | own check `route-check-top` |
-| Floorplan of the placed top | every item | 9 of 9, macros facing their logic | own check `floorplan-check-top` |
+| Scan chains shift | every chain | 24 of 24 (tiles 2 each, top 8, whose clk chains hold 693 and 694 flops and hclk chain 132) | own check `scan-shift-top` |
+| East-west track usage per band zone | under 70% | 68.2%, 69.5%, 69.5% (neighbor state west and east, chunk buffers) in release 1.1's placed top; the change adds 12, 11 and 8 nets across their worst cuts against margins of 60, 15 and 14 | own checks `route-check-top`, `eco-zone-crossings` |
+| Floorplan of the top | every item | 9 of 9, macros facing their logic, on release 1.1's placed top and on the changed top's final DEF | own checks `floorplan-check-top`, `eco-floorplan-check-top` |
 | Coverage of lines and branches | at least 90% | 99.5% and 98.1% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 20 of 20, tile 28 of 30 and 17 of 20 | sign-off `mutants` |
-| Cells | at most 1.5 times the planned 44,000 (tile) and 32,000 (top) of the sign-off limits; the specification estimates 22,000 and 16,000 | synthesized 10,433 (tile) and 16,513 (top); placed 12,264 in each tile and 38,500 at the top, 136,612 in the block | sign-off `size` and `placement` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 20 of 20 on the patched RTL (28 and 20 on release 1.1's), tile 28 of 30 and 17 of 20 | sign-off `mutants` |
+| Cells | at most 1.5 times the planned 44,000 (tile) and 32,000 (top) of the sign-off limits; the specification estimates 22,000 and 16,000 | synthesized 10,433 (tile) and 16,518 (top, 16,513); placed 12,264 in each tile and 38,625 at the top (38,500), 136,737 in the block | sign-off `size` and `placement` |
+| Cells the change added | at most 400 | 143, of which 25 flops and 49 from repair | sign-off `frozen`, goal of the change |
+| Cells of release 1.1 moved by the change | at most 20, each listed | 0 (none resized either; 18 that drove nothing removed and listed) | sign-off `frozen`, goal of the change |
+| Nets the change routed again | at most 3% of 42,067 signal nets (1,262) | 874 | sign-off `frozen`, goal of the change |
+| Seed override | every chunk forced when `SEED_CTRL.force` is set, from its own context bank | the six seed cases pass on the patched RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim` |
 
-The RTL's logic has not changed since commit `dda8745`: commit `659c18e`
-added an assertion of the tile clock gate rule. The top's synthesized
+The RTL's logic in `rtl/` has not changed since commit `dda8745`: commit
+`659c18e` added an assertion of the tile clock gate rule. Release 1.2's RTL
+is `rtl/` with `eco/rtl.patch` applied, and its testbench `tb/` with
+`eco/bench.patch`. The top's synthesized
 netlist of release 1.1 has 62 cells more than release 1.0's with the same
 settings and the same 4,964 flops, because synthesis times the tiles by
 their new timing views. Placed cells are every cell of the routed level but
@@ -81,11 +106,13 @@ taps, end caps, fillers, decaps, memories and tiles. The die outline is
 ## Building and testing
 
 The test command is `make check`. It runs the model's tests, the lock
-comparison, the testbench with coverage and mutants at both levels through
-the `signoff` command, the tile's flow through global placement, the
-equivalence check of that netlist against the RTL, the early constraint
-checks of both levels, the floorplan target check and the tile's scan shift.
-CI calls it from `.ci/run`.
+comparison, the testbench of both levels of release 1.1 and of the patched
+sources of release 1.2 through the `signoff` command (with coverage and
+mutants for release 1.2, whose patched RTL is the one that changes), the
+tile's flow through global placement, the equivalence check of that
+netlist against the RTL, the early constraint checks of both levels, the
+floorplan target check and the tile's scan shift. CI calls it from
+`.ci/run`.
 
 | Target | What it does |
 |---|---|
@@ -94,14 +121,17 @@ CI calls it from `.ci/run`.
 | `make tile-views` | the tile's LEF and Liberty, one corner a session |
 | `make place-top`, `make top` | the top through detailed placement, or to GDS |
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
-| `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports |
+| `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports, and release 1.2's in `build/handoff/tuberose_scr-1.2/` |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
 | `make eco-tile`, `make eco-top` | each level through its ECO stage on the routed database (part of `make tile` and `make top`) |
 | `make floorplan-check-top`, `make route-check-top` | floorplan targets of the placed top, east-west usage of the band zones at a first global route |
 | `make zone-usage` | cells of the top by the step that added them, and the buses across each band zone |
 | `make repeater-census` | buffers and inverters of both routed levels by net class and by the step that inserted them, and the block's power by level and group |
 | `make power-reports` | power of the idle, read and write workloads at both levels, as text in `build/power/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, and the own checks on the routed design |
+| `make eco-sources`, `make eco-synth` | release 1.1's sources copied and patched with `eco/*.patch`, and the patched top synthesized |
+| `make eco-top` | release 1.2: the changed registers' cones found, the routed top of release 1.1 edited, repaired and routed, fill and final steps |
+| `make eco-own-checks`, `make eco-paths` | the own checks on the changed top, and the slack of the registers that the change touched on both layouts |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level and for the change (with `--release`), and the own checks on both routed tops |
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
@@ -127,6 +157,7 @@ corners (record Hand-over).
 | Folder | Contents |
 |---|---|
 | `doc/` | the specification (plan.rst), the interface description, the design review table |
+| `eco/` | release 1.2's RTL and testbench patches, and its design description |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models |
 | `tb/` | the self-checking top-level testbench, the scan shift and netlist simulation benches |
 | `model/` | the bit-exact reference model in Python |
@@ -168,7 +199,15 @@ corners (record Hand-over).
   cuts about 1,800 signals cross 3,349 tracks, 53% to 54% before any via
   stack, and the record names what would lower that.
 - The pins are not held at fixed positions from one release to the next
-  (record Release 1.1 sign-off).
+  (record Release 1.1 sign-off). Release 1.2 keeps release 1.1's pins, pin
+  order and outline, which its frozen check holds.
+- In the mutant run of release 1.2's patched RTL, mutant 107 (the snapshot
+  load stuck at 1 for the new index alone) survived until the registers run
+  got a case for it. Mutants 0 (a term of the skid buffer's admission
+  inverted, which adds only neighbor-state reads that nothing uses) and 11
+  (a bit of `rd_out_tuser` inverted while `rd_out_tvalid` is low) change no
+  output that the interface description fixes, and were argued rather than
+  killed (record Release 1.2 change).
 - Flat setup slack fell from +18.1 to +13.5 ps. The worst path is the
   reset bound of `rst_n`, which counts from the mean clock arrival, and the
   release's tree arrives later than release 1.0's. Its port buffer is now
