@@ -10,13 +10,18 @@ the hazards of the design itself. The budgets were recomputed, and only
 faults shown by a failing case were kept (R1 to R12). The cases S1 to S5
 came from a later reading of the plan. Nothing was simulated or laid out in
 either. The findings T1 to T4 came from the records and reports of release
-1.0. The fixes are in the specification (Tuberose-SCR specification) and
-the interface description (Tuberose-SCR interface).
+1.0. The findings K1 to K6 came from a reading of the plan's section on the
+seed override and of the job of release 1.2, with release 1.1's
+specification, RTL, Makefile and flow, before the change was made. The fixes
+are in the specification (Tuberose-SCR specification) and the interface
+description (Tuberose-SCR interface).
 
 Testbench runs are named in code font (``+test=NAME``). Synthesis,
 floorplan and global route results are recorded in ``runs/``. The status
 column gives the state at release 1.1, from the clean build of commit
-518684c by ``make signoff`` (record Release 1.1 sign-off): covered where every
+518684c by ``make signoff`` (record Release 1.1 sign-off), and for K1 to K6
+at release 1.2, from the clean build of commit 1c64f7d (record Release 1.2
+change): covered where every
 named test or run has passed, partly where a named check passes only in
 part, and open where a run has shown the case still failing.
 
@@ -299,3 +304,92 @@ part, and open where a run has shown the case still failing.
        release build.
      - covered: top stream port registers within 27.9 ps of the mean at SS by the own check and
        27.1 ps by the sign-off, 2.1 and 2.9 ps inside the limit
+   * - K1
+     - Chunk k is admitted with ``force`` = 0, a write sets ``force`` = 1,
+       and the new snapshot reaches chunk k+1, admitted about 15 cycles
+       before chunk k's winner is registered. An override read from the
+       newest bank or the live snapshot writes chunk k forced, with a
+       matching tag, so no tag check sees it.
+     - serious
+     - The override comes from the chunk's own context bank entry, the one
+       that gives the write-back its ``base``, and the selection's last
+       stage takes it there (specification, section Seed override).
+     - The ``+test=order`` run's seed case: 24 writes of ``SEED_CTRL`` into a
+       running stream in three directions, with back-to-back chunks and a
+       snapshot load between their admissions, and every chunk's tag and
+       data against the old or the new value, wholly.
+     - covered: all 12 bench runs pass on the patched RTL and on the
+       synthesized and final netlists (sign-off ``bench`` and ``gatesim``,
+       run R-1c64f7d), with 15 snapshot loads between back-to-back admissions seen
+   * - K2
+     - The floorplan and route checks read the placed database before the
+       tree, which a change of the routed top never touches, so they would
+       pass on release 1.1's figures. A new global route of the routed top
+       counts tree and repair cells that the 69.5% never counted, with 0.5
+       points of margin.
+     - serious
+     - New cells stand beside the logic that they join, placed where they
+       add the fewest nets across the band zones' worst cuts. The change's
+       zone figure is the count of nets that cross each zone's worst cut
+       after the change and did not before, within that zone's margin to
+       70%, and the floorplan check reads the changed top's final DEF.
+     - Own checks ``eco-zone-crossings`` (x = 125, 235 and 333 um) and
+       ``eco-floorplan-check-top`` of the changed top.
+     - covered: 12, 11 and 8 new nets across x = 125, 235 and 333 um
+       against margins of 60, 15 and 14, and the floorplan check of the
+       changed top passes every item (run R-1c64f7d)
+   * - K3
+     - Synthesis folds each enable into an inferred clock gate, so the
+       copied fan-in cone of ``SEED_CTRL`` is the bus alone. On a leaf
+       buffer the register would follow every AHB cycle, and on another
+       register's gate it would load on that register's writes. A copied
+       gate with its test enable tied low breaks the ``hclk`` chain in
+       shift, and copied flops are not scan flops.
+     - serious
+     - Every new flop becomes a scan flop on ``scan_en`` and joins a chain
+       of its clock. The new register sits behind a copy of the gate that
+       synthesis inferred for its own enable, fed from a leaf buffer of
+       ``hclk``, with its test enable on ``scan_en``. The other new flops
+       share the existing gates of their enables.
+     - The register cases of the patched bench on the final netlist
+       (sign-off ``gatesim``), equivalence of the final netlist to the
+       patched synthesis (sign-off ``equiv``), and scan shift through every
+       chain of the changed top.
+     - covered: the final netlist is proved equal to the patched synthesis
+       and the register cases pass on it, and all 24 chains of the changed
+       top shift, with the clk chains at 693 and 694 flops and the hclk
+       chain at 132 (run R-1c64f7d)
+   * - K4
+     - ``--only lock,design,bench`` runs neither coverage nor mutants, and a
+       second top mutant run takes about 20 minutes.
+     - serious
+     - CI runs the change's configuration with lock, design, bench,
+       coverage and mutants. Release 1.1's coverage and mutants, on frozen
+       RTL and a locked bench, run in ``make signoff`` alone.
+     - CI's time and its sign-off lines at each landing.
+     - covered: CI passed in 417 s on a clean clone of commit 78fc90c, the
+       change's coverage and mutants included (mutants 271 s)
+   * - K5
+     - The same designers write the RTL patch and the bench patch outside
+       the lock, so a shared misreading (such as K1) passes both.
+     - serious
+     - The bench patch was written from the register's specification apart
+       from the RTL patch, and landed first. It adds cases and weakens no
+       check of the locked bench. Three lines of the locked bench changed:
+       the list of accepted test names, the registers run's random writes,
+       which leave out address 0x18 because it is now writable, and the
+       end of a run, which waits for a hosted seed case.
+     - The commit order (bench ``22bc658`` before RTL ``f663a8c``) and the
+       patch's diff against the locked bench (record Release 1.2 change).
+     - covered
+   * - K6
+     - Release 1.1's own ECO stage resized 288 cells and legalization moved
+       10 of them, against a goal of no moved cell.
+     - minor
+     - ``cells_moved`` is at most 20, each listed by name with its reason.
+       Every cell of release 1.1 is held against resizing and moves during
+       the change's repair, so that only new cells change.
+     - The frozen check's figures in the change's sign-off run.
+     - covered: ``cells_moved`` 0, ``cells_resized`` 0, 143 cells added
+       and 18 swept cells removed (run R-1c64f7d)
+

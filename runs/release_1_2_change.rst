@@ -12,7 +12,10 @@ are ``eco/rtl.patch`` and ``eco/bench.patch``, applied to a copy in
 commit ``1c64f7d`` taken through ``make signoff`` and ``make handoff``
 (section Sign-off below), unless a table names another. The run's edit,
 repair and route reports equal those of the working build, line for line,
-and its final DEF equals that build's byte for byte.
+and its final DEF equals that build's byte for byte. The commits after
+``1c64f7d`` add the report ``make eco-paths`` and change records and
+documents. The sources, patches, flow and sign-off configurations of the
+release are those of ``1c64f7d``.
 
 Stages
 ======
