@@ -22,25 +22,84 @@ def write(folder, name, lines):
 
 # flat timing
 
-def flat_report(folder, mode, setup=12.0, hold=3.0):
+RESET_PATHS = {
+    "func": ["reset setup slow 210.4 u_sync/u_first/D", "reset hold fast none"],
+    "shift": ["reset setup slow none", "reset hold fast none"],
+    "capture": ["reset setup slow 5120.0 u_ctl/state_reg/D", "reset hold fast 41.2 u_ctl/state_reg/D"],
+}
+
+
+def flat_report(folder, mode, setup=12.0, hold=3.0, reset=None):
     return write(folder, f"flat_{mode}.txt", [
         f"mode {mode}",
         "clocks propagated",
         f"slack setup slow {setup} {min(setup, 0)} {int(setup < 0)}",
         "path setup slow 12.0 u_a/CLK u_b/D",
         f"slack hold fast {hold} {min(hold, 0)} {int(hold < 0)}",
+        *(RESET_PATHS[mode] if reset is None else reset),
     ])
 
 
+def all_flat_reports(folder, **func):
+    return flat_report(folder, "func", **func), flat_report(folder, "shift")
+
+
+def capture(*reports):
+    # the judge as make capture-timing calls it
+    return run_script("check_flat_timing.py", "--modes", "capture", "--", *reports)
+
+
 def test_flat_timing_passes(tmp_path):
-    status, output = run_script("check_flat_timing.py", flat_report(tmp_path, "func"), flat_report(tmp_path, "shift"))
+    status, output = run_script("check_flat_timing.py", *all_flat_reports(tmp_path))
     assert status == 0 and "FLAT TIMING PASS" in output
 
 
 def test_flat_timing_fails_on_a_hold_miss(tmp_path):
-    status, output = run_script("check_flat_timing.py", flat_report(tmp_path, "func", hold=-4.4),
-                                flat_report(tmp_path, "shift"))
+    status, output = run_script("check_flat_timing.py", *all_flat_reports(tmp_path, hold=-4.4))
     assert status == 1 and "FAIL func hold" in output and "FLAT TIMING FAIL" in output
+
+
+def test_capture_timing_passes(tmp_path):
+    status, output = capture(flat_report(tmp_path, "capture"))
+    assert status == 0 and "capture rst_n hold: worst slack 41.2 ps" in output and "FLAT TIMING PASS" in output
+
+
+def test_capture_timing_fails_on_a_hold_miss(tmp_path):
+    status, output = capture(flat_report(tmp_path, "capture", hold=-0.6))
+    assert status == 1 and "FAIL capture hold" in output and "FLAT TIMING FAIL" in output
+
+
+def test_capture_timing_fails_on_a_reset_miss(tmp_path):
+    reset = ["reset setup slow 5120.0 u_ctl/state_reg/D", "reset hold fast -2.5 u_ctl/state_reg/D"]
+    status, output = capture(flat_report(tmp_path, "capture", reset=reset))
+    assert status == 1 and "the worst rst_n path misses by 2.5 ps" in output
+
+
+def test_capture_timing_fails_with_the_reset_held(tmp_path):
+    status, output = capture(flat_report(tmp_path, "capture", reset=RESET_PATHS["shift"]))
+    assert status == 1 and "capture hold: rst_n paths are not timed" in output
+
+
+def test_flat_timing_fails_on_shift_with_the_reset_free(tmp_path):
+    status, output = run_script("check_flat_timing.py", flat_report(tmp_path, "func"),
+                                flat_report(tmp_path, "shift", reset=RESET_PATHS["capture"]))
+    assert status == 1 and "shift setup: rst_n paths are timed" in output
+
+
+def test_flat_timing_fails_without_reset_records(tmp_path):
+    status, output = run_script("check_flat_timing.py", flat_report(tmp_path, "func"),
+                                flat_report(tmp_path, "shift", reset=[]))
+    assert status == 1 and "shift setup: no record of the rst_n paths" in output
+
+
+def test_capture_timing_fails_on_an_unparsed_reset_record(tmp_path):
+    status, output = capture(flat_report(tmp_path, "capture", reset=["reset setup slow nan? u_a/D"]))
+    assert status == 1 and "unreadable" in output
+
+
+def test_capture_timing_fails_without_its_report(tmp_path):
+    status, output = capture(flat_report(tmp_path, "shift"))
+    assert status == 1 and "capture setup: not reported" in output
 
 
 def test_flat_timing_fails_without_a_mode(tmp_path):

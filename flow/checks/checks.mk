@@ -10,7 +10,7 @@ CHECK_TOP_STAGE ?= 3_5_place_dp
 check_top_routed = $(filter 6_final,$(CHECK_TOP_STAGE))
 CHECK_CLOCKS = $(if $(filter 1_% 2_% 3_%,$(CHECK_TOP_STAGE)),ideal,propagated)
 
-.PHONY: flat-timing clock-skew power-ratios shares tile-utilization bump-sources
+.PHONY: flat-timing capture-timing clock-skew power-ratios shares tile-utilization bump-sources
 
 # $(call check_script,SCRIPT,REPORT)
 check_script = $(layout_script) $(CHECK_SCRIPTS)/$(1) > $(2:.txt=.log) 2>&1 || (tail -5 $(2:.txt=.log); false)
@@ -31,20 +31,31 @@ $(FIGURES)/top/%.v $(FIGURES)/top/%.spef: $(TOP_RESULTS)/%.odb $(TOP_FUNC_SDC) $
 	test -s $(FIGURES)/top/$*.v
 	test -s $(FIGURES)/top/$*.spef
 
+# The stage under check, rewritten only when it changes: the reports keep their names from stage to stage,
+# so a report of the placed top would otherwise pass for one of the routed top, which is older.
+$(FIGURES)/check_top_stage.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CHECK_TOP_STAGE) | cmp -s - $@ || echo $(CHECK_TOP_STAGE) > $@
+
 # both levels in one timing graph, the routed tile under each tile instance
 FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
-  $(CHECK_SCRIPTS)/flat.tcl $(TOP_SDC)
+  $(CHECK_SCRIPTS)/flat.tcl $(TOP_SDC) $(FIGURES)/check_top_stage.txt
 flat_setup = FLAT_TOP=tuberose_scr FLAT_TILE=scr_tile FLAT_CLOCKS=$(CHECK_CLOCKS) \
   FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
   FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
   FLAT_LIBERTY_SLOW="$(SLOW_LIBERTY) $(TOP_MEMORY_LIBS)" FLAT_LIBERTY_FAST="$(FAST_LIBERTY) $(TOP_MEMORY_LIBS)" \
   FLAT_LIBERTY_TYPICAL="$(call liberty,TT) $(TOP_MEMORY_LIBS)"
 
-# flat timing
+# flat timing of the two modes of the specification
 flat-timing: $(FIGURES)/flat_timing_func.txt $(FIGURES)/flat_timing_shift.txt
-	python3 scripts/check_flat_timing.py $^
+	python3 scripts/check_flat_timing.py --modes func shift -- $^
 
-$(FIGURES)/flat_timing_%.txt: $(FLAT_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
+# Capture between shifts, which the specification does not list as a mode and make signoff leaves out; its
+# result stands in the integration notes' section on test
+capture-timing: $(FIGURES)/flat_timing_capture.txt
+	python3 scripts/check_flat_timing.py --modes capture -- $^
+
+$(FIGURES)/flat_timing_%.txt: $(FLAT_INPUTS) constraints/tuberose_scr.%.sdc $(CHECK_SCRIPTS)/flat_timing.tcl
 	@mkdir -p $(@D)
 	@echo "flat timing, $* mode: log in $(@:.txt=.log)"
 	@$(flat_setup) FLAT_CORNERS="slow fast" FLAT_MODE=$* FLAT_SDC=constraints/tuberose_scr.$*.sdc CHECK_REPORT=$@ \

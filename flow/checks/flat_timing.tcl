@@ -18,6 +18,20 @@ foreach {check delay corner} {setup max slow hold min fast} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# the core reset pin's own worst path: held high in shift, bounded alone in function (setup only), and in
+# capture a synchronous input that reaches the core registers through the reset bypass
+foreach {check delay corner} {setup max slow hold min fast} {
+  set paths [find_timing_paths -from [get_ports rst_n] -path_delay $delay -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    puts $report [format "reset %s %s %.1f %s" $check $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  } else {
+    puts $report "reset $check $corner none"
+  }
+}
 close $report
 
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1

@@ -1,0 +1,16 @@
+# Capture between shifts: the tester holds scan_en low and test_mode high, pulses clk and hclk at the
+# shift frequency and may drive rst_n, which then reaches the core registers through the reset bypass.
+# The own flat timing check times this mode; the sign-off times function and shift.
+set core_period 10000
+set ahb_period 10000
+set test_value 1
+set write_budget 4000
+set read_budget 4000
+set stream_out_budget 4000
+set ahb_budget 4000
+source constraints/tuberose_scr.sdc
+# the shared constraints hold scan_en and rst_n for shift: capture takes scan_en low and leaves rst_n free,
+# timed from the core clock with the test ports' budget that they already give it
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports rst_n]
