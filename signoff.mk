@@ -10,7 +10,7 @@ OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing clock-skew shares tile-u
   sram-enables reset-four-state activity power-ratios floorplan-check-top route-check-top
 ROUTED = SCAN_STAGE=6_final CHECK_TOP_STAGE=6_final SIM_STAGE=routed
 
-.PHONY: signoff $(SIGNOFF_PARTS)
+.PHONY: signoff $(SIGNOFF_PARTS) capture-checks
 
 # every part runs, and the run fails at the end if any part failed
 signoff:
@@ -51,3 +51,13 @@ own-checks:
 	  else echo "$$check failed"; failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Capture between shifts on both routed tops, after make signoff, which leaves it out because capture is no
+# mode of the specification. Both tops miss hold at one endpoint (record Release 1.2 rebuilt, and capture
+# timing), so this fails until the top changes.
+capture-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory $(ROUTED) capture-timing || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory eco-check-capture-timing || failed="$$failed release-1.2"; \
+	if [ -n "$$failed" ]; then echo "capture timing failed:$$failed"; exit 1; fi; \
+	echo "capture timing passed on both tops"
