@@ -307,9 +307,19 @@ chunk in flight. ``test_mode`` bypasses the core reset synchronizer so that
 ``rst_n`` drives the core reset directly in test. Both ports must be low in
 function mode and change only between core clock edges.
 
-Only scan shift is constrained. Capture with ``scan_en`` low is not timed
-as a mode of its own, and no test patterns or fault coverage were produced
-in this project.
+The sign-off times function and scan shift, the specification's modes.
+Capture between shifts (``scan_en`` low, ``test_mode`` high, the clocks at
+the shift frequency, ``rst_n`` free with the test ports' budget) is timed
+by the own check ``make capture-timing`` (``make eco-check-capture-timing``
+for release 1.2), which ``make signoff`` leaves out. On both releases'
+routed tops it passes setup by 791.5 ps and fails hold at one endpoint by
+57.5 ps (release 1.1) and 57.6 ps (release 1.2), the first stage of the
+core reset synchronizer, which ``rst_n`` reaches through its input buffer
+alone (run R-15debbf, record Release 1.2 rebuilt, and capture timing).
+Until the top changes again, the patterns must not change ``rst_n`` within
+60 ps after a capture edge at the block's pin (change it with the other
+inputs at the start of the tester cycle), or must mask that flop. No test
+patterns or fault coverage were produced in this project.
 
 Power
 =====
@@ -463,8 +473,11 @@ the floorplan check of the placed top 9 of 9. What stays open for the chip:
   power on top of the specification's rule (record Power).
 * The memories have no layout, so the chip's DRC and LVS see no devices in
   them, and the LVS netlists were not compared with the GDS here.
-* Capture with ``scan_en`` low is not timed as a mode of its own, and no
-  test patterns or fault coverage were produced.
+* Capture misses hold by 57.5 ps (release 1.2: 57.6 ps) from ``rst_n`` to
+  the first stage of the core reset synchronizer; the patterns must keep
+  ``rst_n`` steady for 60 ps after a capture edge, or mask that flop, until
+  a delay cell is added there (record Release 1.2 rebuilt, and capture
+  timing). No test patterns or fault coverage were produced.
 * Top mutant 14 (tile clocks left running) survives the sign-off's mutant
   runs; it changes power only (record Closure).
 * Release 1.2's new flops join chains far from some of them, so the longest

@@ -36,6 +36,7 @@ top release 2     5d9f2b6  final          +12.3 (iv)  0         +12.2 (iv)  n/r 
 tile release 3    518684c  final          +41.5 (iv)  0         +9.3 (iv)   n/r        0    2,032
 top release 3     518684c  final          +16.6 (iv)  0         +13.0 (iv)  n/r        0    5,103
 top change 1.2    1c64f7d  final (x)      +16.5 (iv)  0         +13.0 (iv)  n/r        0    5,120
+top rebuild 1.2   15debbf  final (xi)     +16.5 (iv)  0         +13.0 (iv)  n/r        0    5,120
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -54,6 +55,9 @@ them. (viii) the routed layout of top route 3 taken through the ECO step,
 with the tile's views from before the tile's ECO. (ix) the ECO step
 stopped on negative setup slack (record Routed ECO). (x) release 1.2's
 change of the routed top of release 1.1 (record Release 1.2 change).
+(xi) the same layout rebuilt from a clean checkout on a new machine, every
+figure equal to the row above (record Release 1.2 rebuilt, and capture
+timing).
 n/r: not recorded.
 
 The candidate layouts of release 1.1, each built to GDS, are in the record
@@ -78,6 +82,7 @@ The records, one for each run that decided something:
 * Recovery
 * Release 1.1 sign-off
 * Release 1.2 change
+* Release 1.2 rebuilt, and capture timing
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the

@@ -131,6 +131,7 @@ floorplan target check and the tile's scan shift. CI calls it from
 | `make eco-sources`, `make eco-synth` | release 1.1's sources copied and patched with `eco/*.patch`, and the patched top synthesized |
 | `make eco-top` | release 1.2: the changed registers' cones found, the routed top of release 1.1 edited, repaired and routed, fill and final steps |
 | `make eco-own-checks`, `make eco-paths` | the own checks on the changed top, and the slack of the registers that the change touched on both layouts |
+| `make capture-checks` | after `make signoff`, capture between shifts timed flat on both routed tops (`make capture-timing` and `make eco-check-capture-timing` take one each); it fails at one endpoint, see Open work |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level and for the change (with `--release`), and the own checks on both routed tops |
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -183,6 +184,15 @@ corners (record Hand-over).
   The rule is now an assertion in the RTL, which fails on the mutant applied
   by hand, but the sign-off's mutant runs simulate the RTL without its
   assertions, so the mutant survives there (record Closure).
+- Capture between shifts, which is not a mode of the specification and
+  which make signoff leaves out, misses hold by 57.5 ps on release 1.1's
+  top and 57.6 ps on release 1.2's at one endpoint: `rst_n` to the first
+  stage of the core reset synchronizer, whose clock comes 66.5 ps after
+  the mean arrival that the port budget counts from (`make capture-timing`,
+  run R-15debbf, record Release 1.2 rebuilt, and capture timing). The fix,
+  a delay cell on that input, waits for the next change of the top; until
+  then the patterns keep `rst_n` steady for 60 ps after a capture edge or
+  mask that flop.
 - Three aims of release 1.1 were missed and stand in tb/pending with their
   best figures (record Recovery), each after three attempts. The top has
   25,393 buffers and inverters outside its clock trees against 26,679 in
