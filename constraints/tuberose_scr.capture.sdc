@@ -9,8 +9,8 @@ set read_budget 4000
 set stream_out_budget 4000
 set ahb_budget 4000
 source constraints/tuberose_scr.sdc
-# the shared constraints hold scan_en and rst_n for shift: capture takes scan_en low and leaves rst_n free,
-# timed from the core clock with the test ports' budget that they already give it
+# constraints/tuberose_scr.sdc holds scan_en and rst_n for shift: capture takes scan_en low and leaves rst_n free,
+# timed from the core clock with the test ports' budget that that file already gives it
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports rst_n]
