@@ -24,8 +24,11 @@ check:
 check-model:
 	python3 -m pytest -q tests
 
+# release 1.3's configurations add capture entries beside the locked limits
 check-lock:
 	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/scr_tile_spare.toml --only lock --out $(SIGNOFF_CI)/scr_tile_spare.lock
+	$(SIGNOFF) run signoff/tuberose_scr_spare.toml --only lock --out $(SIGNOFF_CI)/tuberose_scr_spare.lock
 
 # Release 1.1's RTL is frozen and its bench locked, so its coverage and mutants run in make signoff alone.
 # The patched sources of release 1.2 get every bench check here. The three runs go side by side.
