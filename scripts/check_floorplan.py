@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import spare_cells
+
 # floorplan and scan targets of each level
 TARGETS = {
     "scr_tile": {
@@ -36,6 +38,11 @@ KEEPOUT_MIN = 2.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 POWER_ONLY = {"M8", "M9", "Pad"}
 SCAN_ENABLE = "scan_en"
+
+# Chains of a clock: the flow's stitch balances them to one flop, and an ECO may leave the longest chain
+# this share above the clock's mean, which lengthens the shift by as much.
+CHAIN_TOLERANCES = ("flow", "eco")
+ECO_CHAIN_ABOVE_MEAN_PCT = 2
 
 # asap7 cell families
 PLAIN_FLOP = re.compile(r"(ASYNC_)?DFF")
@@ -278,6 +285,7 @@ class Design:
                 else:
                     self.net_of[owner, pin] = net
         self.drivers_memo = {}
+        self.spares = None
 
     def master(self, name):
         return self.masters[self.layout["components"][name]["master"]]
@@ -289,6 +297,29 @@ class Design:
             width, height = height, width
         x, y = part["at"]
         return x, y, x + width, y + height
+
+    def spare_verdicts(self):
+        if self.spares is None:
+            components = self.layout["components"]
+            pins, nets = {}, {}
+            for name in components:
+                if not spare_cells.is_spare(name):
+                    continue
+                pins[name] = []
+                for pin, shape in self.master(name)["pins"].items():
+                    if shape["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = self.net_of.get((name, pin))
+                    pins[name].append((pin, shape["direction"], net))
+                    if net is not None and net not in nets:
+                        nets[net] = [(owner, other, self.pin_direction(owner, other))
+                                     for owner, other in self.layout["nets"][net]]
+            masters = {name: part["master"] for name, part in components.items()}
+            self.spares = spare_cells.faults(masters, pins, nets)
+        return self.spares
+
+    def accepted_spares(self):
+        return set(spare_cells.accepted(self.spare_verdicts()))
 
     def is_macro(self, name):
         return self.master(name)["class"].startswith("BLOCK")
@@ -405,18 +436,25 @@ def check_utilization(design, target):
         boxes.append((x, y, x + max(across - 1, 0) * step_x + site_width, y + max(up - 1, 0) * step_y + site_height))
     core = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
+    used = spare_area = 0.0
+    spares = design.accepted_spares()
     for name, part in design.layout["components"].items():
         master = design.master(name)
         if master["class"].startswith("CORE SPACER"):
             continue
         if not part["placed"]:
             raise Unreadable(f"{name} is not placed")
-        used += master["size"][0] * master["size"][1]
+        if name in spares:
+            spare_area += master["size"][0] * master["size"][1]
+        else:
+            used += master["size"][0] * master["size"][1]
     percent = 100.0 * used / core_area
     goal, tolerance = target["utilization_pct"], target["utilization_tolerance"]
     passed = abs(percent - goal) <= tolerance
-    return passed, f"{percent:.1f}% of a {core_area:.0f} um2 core (target {goal:g} +- {tolerance:g})"
+    text = f"{percent:.1f}% of a {core_area:.0f} um2 core (target {goal:g} +- {tolerance:g})"
+    if spares:
+        text += f", spare cells {100.0 * spare_area / core_area:.1f}% besides"
+    return passed, text
 
 
 def check_pin_edge(design, target):
@@ -582,6 +620,7 @@ def check_facing(design, target):
     faults, macros = [], design.macros()
     if not macros:
         raise Unreadable("the DEF holds no macro")
+    spares = design.accepted_spares()
     for name in macros:
         part = design.layout["components"][name]
         edge = placed_edge(master_pin_edge(design.master(name)), part["orient"])
@@ -589,7 +628,8 @@ def check_facing(design, target):
         for pin in design.master(name)["pins"]:
             connections = design.layout["nets"].get(design.net_of.get((name, pin)), [])
             if len(connections) <= LOCAL_NET_PINS:
-                cells.update(owner for owner, _ in connections if owner not in ("PIN", name) and not design.is_macro(owner))
+                cells.update(owner for owner, _ in connections
+                             if owner not in ("PIN", name) and not design.is_macro(owner) and owner not in spares)
         if not cells:
             faults.append(f"{name} has no cell on its pins")
             continue
@@ -611,7 +651,10 @@ def check_facing(design, target):
 
 def flops(design):
     found = {"scan": [], "plain": [], "latch": [], "gate": []}
+    spares = design.accepted_spares()
     for name, part in design.layout["components"].items():
+        if name in spares:
+            continue
         master = part["master"]
         for kind, pattern in (("scan", SCAN_FLOP), ("plain", PLAIN_FLOP), ("latch", LATCH), ("gate", CLOCK_GATE)):
             if pattern.match(master):
@@ -691,7 +734,7 @@ def data_targets(design, net, seen=None):
     return found
 
 
-def check_scan_chains(design, target, stitched_required):
+def check_scan_chains(design, target, stitched_required, tolerance="flow"):
     found = flops(design)
     scan = sorted(found["scan"])
     if not scan:
@@ -761,9 +804,16 @@ def check_scan_chains(design, target, stitched_required):
         elif chain and len(domain) == 1:
             lengths[next(iter(domain))].append((len(chain), index))
     for clock, counts in sorted(lengths.items(), key=lambda item: str(item[0])):
-        if max(counts)[0] - min(counts)[0] > 1:
-            faults.append(f"chains on {clock} are not balanced: {max(counts)[0]} flops in chain {max(counts)[1]}, "
-                          f"{min(counts)[0]} in chain {min(counts)[1]}")
+        longest, shortest = max(counts), min(counts)
+        if tolerance == "flow" and longest[0] - shortest[0] > 1:
+            faults.append(f"chains on {clock} are not balanced: {longest[0]} flops in chain {longest[1]}, "
+                          f"{shortest[0]} in chain {shortest[1]}")
+        total = sum(length for length, _ in counts)
+        if tolerance == "eco" and 100 * longest[0] * len(counts) > (100 + ECO_CHAIN_ABOVE_MEAN_PCT) * total:
+            mean = total / len(counts)
+            faults.append(f"chains on {clock} are not balanced: {longest[0]} flops in chain {longest[1]}, "
+                          f"{100.0 * (longest[0] - mean) / mean:.1f}% above their mean of {mean:.1f}, "
+                          f"at most {ECO_CHAIN_ABOVE_MEAN_PCT:g}%")
     missing = [name for name in scan if not on_chain[name]]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain ({', '.join(missing[:3])})")
@@ -774,6 +824,18 @@ def check_scan_chains(design, target, stitched_required):
     spans = ", ".join(f"{clock} {min(counts)[0]}" + (f" to {max(counts)[0]}" if max(counts)[0] != min(counts)[0] else "")
                       for clock, counts in sorted(lengths.items(), key=lambda item: str(item[0])))
     return not faults, shorten(faults) or f"{len(ports)} chains hold {len(scan)} scan flops, one clock each ({spans} a chain)"
+
+
+def check_spare_cells(design, target):
+    verdicts = design.spare_verdicts()
+    taken = spare_cells.accepted(verdicts)
+    masters = [design.layout["components"][name]["master"] for name in taken]
+    flop_count = sum(bool(spare_cells.FLOP.match(master)) for master in masters)
+    gate_count = sum(bool(spare_cells.CLOCK_GATE.match(master)) for master in masters)
+    faults = spare_cells.fault_lines(verdicts)
+    text = (f"{len(taken)} spare cells, {flop_count} flops and {gate_count} clock gates among them, "
+            "inputs tied and outputs open")
+    return not faults, shorten(faults) or text
 
 
 def shorten(faults, most=6):
@@ -788,6 +850,9 @@ def main():
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
+    parser.add_argument("--chain-tolerance", choices=CHAIN_TOLERANCES, default="flow",
+                        help=f"chains of a clock within one flop of each other (flow), or the longest at most "
+                             f"{ECO_CHAIN_ABOVE_MEAN_PCT}%% above their mean (eco)")
     options = parser.parse_args()
 
     results = []
@@ -825,8 +890,10 @@ def main():
     checks += [
         ("scan_flops", lambda: check_scan_flops(design, target)),
         ("scan_enable", lambda: check_scan_enable(design, target)),
-        ("scan_chains", lambda: check_scan_chains(design, target, options.stitched)),
+        ("scan_chains", lambda: check_scan_chains(design, target, options.stitched, options.chain_tolerance)),
     ]
+    if any(spare_cells.is_spare(name) for name in layout["components"]):
+        checks.append(("spare_cells", lambda: check_spare_cells(design, target)))
 
     for name, run in checks:
         try:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 
+import spare_cells
 from check_report import Unreadable, read_records, run, verdict
 
 # the requirements' shares, at each level
@@ -14,6 +15,7 @@ FORMS = {
     "flops": [int, int],
     "free": [None],
     "block": [str, str, int],
+    **spare_cells.FORMS,
 }
 
 
@@ -31,7 +33,7 @@ def main():
         if flops == 0:
             raise Unreadable(f"{path}: the level has no flops")
         levels[name] = {"cells": cells, "flops": flops, "gated": gated, "free": [free for (free,) in records["free"]],
-                        "blocks": records["block"]}
+                        "blocks": records["block"], "records": records}
 
     failures = []
     for name, level in levels.items():
@@ -44,6 +46,9 @@ def main():
             print(f"  not gated: {free}")
         if len(level["free"]) > 5:
             print(f"  and {len(level['free']) - 5} more")
+        for spares, spare_flops in level["records"]["spares"]:
+            print(f"  {spares} spare cells, {spare_flops} of them flops, left out of the shares")
+        failures += spare_cells.report_failures(name, level["records"])
         for label, value, passed, target in (
                 ("clock-gated flops", gated_pct, gated_pct >= MIN_GATED_PCT, f"at least {MIN_GATED_PCT:g}%"),
                 ("SLVT cells", slvt_pct, slvt_pct <= MAX_SLVT_PCT, f"at most {MAX_SLVT_PCT:g}%")):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 
+import spare_cells
 from check_report import Unreadable, read_records, run, verdict
 
 # The tile's core is sized for its synthesized cells, scan flops swapped in, at the requirements' starting
@@ -13,6 +14,7 @@ KINDS = ("logic", "tap", "filler", "macro")
 FORMS = {
     "stage": [str, str, float],
     "area": [str, int, float],
+    **spare_cells.FORMS,
 }
 
 
@@ -22,6 +24,7 @@ def main():
     options = parser.parse_args()
 
     stages = {}
+    spare_records = {}
     for path in options.reports:
         records = read_records(path, FORMS, required=("stage", "area"))
         stage, layout, core = records["stage"][0]
@@ -30,6 +33,7 @@ def main():
         if missing or core <= 0:
             raise Unreadable(f"{path}: no core area or no area of {', '.join(missing)}")
         stages[stage] = (layout, core, areas)
+        spare_records[stage] = records
 
     print(f"{'stage':7} {'layout':20} {'core um2':>9} {'cells':>6} {'cell um2':>9} {'taps um2':>9} {'utilization':>12}")
     figures = {}
@@ -42,8 +46,16 @@ def main():
         print(f"{stage:7} {layout:20} {core:9.1f} {count:6d} {logic:9.1f} {areas['tap'][1]:9.1f} {figures[stage]:11.1f}%")
     if "start" in figures and "routed" in figures:
         print(f"cell area grew {figures['routed'] - figures['start']:.1f} points from the start to routing")
+    for stage in STAGES:
+        if stage in stages and "spare" in stages[stage][2]:
+            _, core, areas = stages[stage]
+            count, area = areas["spare"]
+            print(f"{stage}: {count} spare cells, {area:.1f} um2 ({100.0 * area / core:.1f}% of the core), "
+                  "left out of the cells above")
 
-    failures = [f"no {stage} report" for stage in STAGES if stage not in stages]
+    failures = [failure for stage, records in spare_records.items()
+                for failure in spare_cells.report_failures(stage, records)]
+    failures += [f"no {stage} report" for stage in STAGES if stage not in stages]
     if "start" in figures:
         passed = abs(figures["start"] - START_PCT) <= TOLERANCE_PCT
         print(f"{'PASS' if passed else 'FAIL'} starting utilization: {figures['start']:.1f}%, "

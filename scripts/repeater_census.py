@@ -8,6 +8,7 @@ import re
 import sys
 from pathlib import Path
 
+import spare_cells
 from zone_usage import BUSES, read_cells, table, top_end
 
 # rules that repair names its buffers after
@@ -232,6 +233,7 @@ def census(args, level_name, classify, class_order, prefix):
     power, groups, activity = read_power(args.power)
 
     rows = []
+    spares = []
     unclassified = collections.Counter()
     for name, entry in sorted(repeaters.items()):
         if name not in routed:
@@ -243,6 +245,13 @@ def census(args, level_name, classify, class_order, prefix):
             fail(f"{prefix}{name} is {'on' if entry['clock'] else 'off'} a clock network in its own layout "
                  f"but in the {group} group of the power report")
         if entry["clock"]:
+            continue
+
+        # The list gives no input driver, so a spare is judged here by its open output alone.
+        if spare_cells.is_spare(name):
+            if entry["down"] != "none" or entry["near_down"] != "none":
+                fail(f"spare cell {name} has its output connected, toward {entry['down']}")
+            spares.append({"area": entry["area"], "power": watts})
             continue
         label, bus = classify(entry)
         if label is None:
@@ -256,7 +265,7 @@ def census(args, level_name, classify, class_order, prefix):
         fail(f"{sum(unclassified.values())} repeaters in no net class: {listed}")
     clock = [prefix + name for name, entry in repeaters.items() if entry["clock"]]
     return {"flops": flops, "repeaters": repeaters, "clock": len(clock), "rows": rows, "activity": activity,
-            "clock_power": sum(power[name][1] for name in clock), "class_order": class_order}
+            "clock_power": sum(power[name][1] for name in clock), "class_order": class_order, "spares": spares}
 
 
 def figures(rows):
@@ -265,9 +274,13 @@ def figures(rows):
 
 def report(args, result, title, flop_line):
     rows = result["rows"]
+    spares = ""
+    if result["spares"]:
+        count, area, watts = figures(result["spares"])
+        spares = f", {count} of them spare cells ({area} um2, {watts} mW)"
     out = [title, flop_line,
            f"buffers and inverters {len(result['repeaters'])}, {result['clock']} of them in the clock trees "
-           f"({result['clock_power'] * 1e3:.3f} mW), {len(rows)} counted here",
+           f"({result['clock_power'] * 1e3:.3f} mW){spares}, {len(rows)} counted here",
            f"power at full write ({result['activity']}, typical corner)", ""]
     steps = [step for step in STEP_ORDER if any(row["step"] == step for row in rows)]
     classes = result["class_order"]
@@ -341,8 +354,10 @@ def groups_report(args):
     power, groups, activity = read_power(args.power)
     _, _, top = read_repeaters(args.top_repeaters)
     _, _, tile = read_repeaters(args.tile_repeaters)
-    top_repeaters = {name for name, entry in top.items() if not entry["clock"]}
-    tile_repeaters = {name for name, entry in tile.items() if not entry["clock"]}
+    top_repeaters = {name for name, entry in top.items() if not entry["clock"] and not spare_cells.is_spare(name)}
+    tile_repeaters = {name for name, entry in tile.items() if not entry["clock"] and not spare_cells.is_spare(name)}
+    top_spares = sum(spare_cells.is_spare(name) for name in top)
+    tile_spares = sum(spare_cells.is_spare(name) for name in tile)
     tiles = sorted({name.split("/")[0] for name in power if "/" in name})
     if args.tile not in tiles:
         fail(f"{args.tile} is not among the tiles of the power report")
@@ -406,7 +421,9 @@ def groups_report(args):
     out = [f"block power at full write by level and group ({activity}, typical corner), mW",
            f"repeaters are the buffers and inverters outside the clock trees ({len(top_repeaters)} at the top, "
            f"{len(tile_repeaters)} in each of {len(tiles)} tiles), and combinational is the rest of the "
-           "Combinational group", ""]
+           "Combinational group"
+           + (f", spare cells among it ({top_spares} at the top, {tile_spares} in each tile)"
+              if top_spares or tile_spares else ""), ""]
     table(rows, ["level"] + columns + ["total", "% of total"], out)
     args.out.write_text("\n".join(out) + "\n")
     print("\n".join(out))

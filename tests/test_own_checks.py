@@ -4,6 +4,8 @@ from pathlib import Path
 
 import pytest
 
+import test_repeater_census as census
+
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPTS = ROOT / "scripts"
 
@@ -275,11 +277,19 @@ def test_power_reports_fail_without_the_activity_summary(tmp_path):
 
 # shares
 
-def shares_report(folder, name, slvt=100, gated=950, blocks=()):
+def shares_report(folder, name, slvt=100, gated=950, blocks=(), spares=()):
     lines = [f"level {name}", "cells R 700", "cells L 200", f"cells SL {slvt}", f"flops 1000 {gated}",
              "free u_ahb_regs.u_req_sync.meta$_DFF_P_/CLK"]
     lines += [f"block {instance} scr_tile 1" for instance in blocks]
+    lines += list(spares)
     return write(folder, f"shares_{name}.txt", lines)
+
+
+# records of a good cluster of 16 spare cells, and of the faults that the layout script finds in a bad one
+SPARES = "spares 16 2"
+DRIVEN_OUTPUT = "spare_fault spare_nand_0 Y reaches u_hub/g1204"
+UNTIED_INPUT = "spare_fault spare_flop_1 SI untied, on u_hub/valid"
+OPEN_FEED = "spare_fault spare_clkbuf_0 A open"
 
 
 def test_shares_pass_and_count_the_blocks(tmp_path):
@@ -299,6 +309,24 @@ def test_shares_fail_on_gating(tmp_path):
     assert status == 1 and "FAIL scr_tile clock-gated flops: 85.0%" in output
 
 
+def test_shares_leave_good_spares_out(tmp_path):
+    status, output = run_script("check_shares.py", shares_report(tmp_path, "scr_tile", spares=[SPARES]))
+    assert status == 0 and "16 spare cells, 2 of them flops, left out of the shares" in output
+    assert "PASS scr_tile clock-gated flops: 95.0%" in output
+
+
+@pytest.mark.parametrize("fault", [DRIVEN_OUTPUT, UNTIED_INPUT, OPEN_FEED])
+def test_shares_fail_on_a_bad_spare(tmp_path, fault):
+    status, output = run_script("check_shares.py", shares_report(tmp_path, "scr_tile", spares=["spares 15 1", fault]))
+    name, text = fault.split(maxsplit=2)[1:]
+    assert status == 1 and f"FAIL scr_tile spare cell {name}: {text}" in output and "SHARES FAIL" in output
+
+
+def test_shares_fail_on_an_unparsed_spare_record(tmp_path):
+    status, output = run_script("check_shares.py", shares_report(tmp_path, "scr_tile", spares=["spares 16"]))
+    assert status == 1 and "could not run" in output
+
+
 def test_shares_fail_without_the_block_report(tmp_path):
     status, output = run_script("check_shares.py", shares_report(tmp_path, "tuberose_scr", blocks=("u_tile_0",)))
     assert status == 1 and "could not run" in output
@@ -306,10 +334,10 @@ def test_shares_fail_without_the_block_report(tmp_path):
 
 # utilization
 
-def utilization_report(folder, stage, logic):
+def utilization_report(folder, stage, logic, spares=()):
     return write(folder, f"utilization_{stage}.txt", [
         f"stage {stage} {stage}.odb 3583.881",
-        f"area logic 10000 {logic}", "area tap 0 0", "area filler 0 0", "area macro 0 0"])
+        f"area logic 10000 {logic}", "area tap 0 0", "area filler 0 0", "area macro 0 0", *spares])
 
 
 def test_utilization_passes(tmp_path):
@@ -322,6 +350,21 @@ def test_utilization_fails_on_the_start(tmp_path):
     status, output = run_script("check_utilization.py", utilization_report(tmp_path, "start", 2150.0),
                                 utilization_report(tmp_path, "routed", 2300.0))
     assert status == 1 and "FAIL starting utilization: 60.0%" in output
+
+
+def test_utilization_gives_good_spares_apart(tmp_path):
+    status, output = run_script("check_utilization.py", utilization_report(tmp_path, "start", 1861.9),
+                                utilization_report(tmp_path, "routed", 2082.0, spares=["area spare 16 3.584"]))
+    assert status == 0 and "grew 6.1 points" in output
+    assert "routed: 16 spare cells, 3.6 um2 (0.1% of the core), left out of the cells above" in output
+
+
+@pytest.mark.parametrize("fault", [DRIVEN_OUTPUT, UNTIED_INPUT, OPEN_FEED])
+def test_utilization_fails_on_a_bad_spare(tmp_path, fault):
+    status, output = run_script("check_utilization.py", utilization_report(tmp_path, "start", 1861.9),
+                                utilization_report(tmp_path, "routed", 2082.0, spares=["area spare 15 3.4", fault]))
+    name = fault.split()[1]
+    assert status == 1 and f"FAIL routed spare cell {name}:" in output and "TILE UTILIZATION FAIL" in output
 
 
 def test_utilization_fails_without_a_stage(tmp_path):
@@ -379,3 +422,34 @@ def test_bump_sources_fail_on_a_bad_configuration(tmp_path, text):
     status, output = run_script("check_bumps.py", "--def", layout, "--generated", sources(tmp_path, "new.toml"),
                                 "--config", config)
     assert status == 1 and "could not run" in output
+
+
+# spare buffers and inverters in the repeater census, whose fixtures are those of its own tests
+
+def census_with_spare(folder, line):
+    files = census.inputs(folder, top_repeaters=census.TOP_REPEATERS + [line],
+                          power=dict(census.POWER, spare_buf=("Combinational", 0.0001)))
+    files["top_cells"] = census.cell_lists(folder / "cells",
+                                           dict(census.TOP_CELLS, spare_buf=("5_4_eco", "BUFx2_ASAP7_75t_R")))
+    return files
+
+
+def test_census_gives_spares_apart(tmp_path):
+    files = census_with_spare(tmp_path, "spare_buf BUFx2_ASAP7_75t_R 0.06 0 none none none none")
+    status, output = census.census_top(tmp_path, files)
+    assert status == 0, output
+    assert "buffers and inverters 6, 1 of them in the clock trees (2.000 mW), 1 of them spare cells " \
+           "(0.1 um2, 0.100 mW), 4 counted here" in output
+    assert "all 4 0.3 5.500" in census.rows(output)
+    status, output = run_script("repeater_census.py", "--power", files["power"], "--out", tmp_path / "groups.txt",
+                                "groups", "--top-repeaters", files["top"], "--tile-repeaters", files["tile"],
+                                "--tile", "u_tile_0")
+    assert status == 0 and "spare cells among it (1 at the top, 0 in each tile)" in output
+    assert "top cells 2.000 0.100 5.500 2.000 0.000 9.600 38.2" in census.rows(output)
+
+
+def test_census_fails_on_a_spare_with_a_driven_output(tmp_path):
+    line = "spare_buf BUFx2_ASAP7_75t_R 0.06 0 spare_tie_0=1 u_hub.tile_data[]=1 spare_tie_0=1 u_hub.tile_data[]=1"
+    files = census_with_spare(tmp_path, line)
+    status, output = census.census_top(tmp_path, files)
+    assert status == 1 and "spare cell spare_buf has its output connected, toward u_hub.tile_data[]=1" in output

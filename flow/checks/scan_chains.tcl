@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 
@@ -170,10 +171,19 @@ foreach index [lsort -integer $outputs] {
     [plain_name [lindex $flops end]]]
 }
 
-# every scan flop on exactly one chain
+# every scan flop on exactly one chain, the spare flops on none
+set spares [spare_cells $block]
+set broken [spare_fault_lines $spares]
+if {[llength $broken]} {
+  error "[llength $broken] faults of spare cells, the first: [join [lrange $broken 0 4] {; }]"
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -188,3 +198,6 @@ foreach line $report {
 }
 close $file
 puts "scan chains: [llength $report], $flop_count flops"
+if {$spare_flops} {
+  puts "spare flops, on no chain: $spare_flops"
+}

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
 read_db $::env(LAYOUT_DB)
 foreach file $::env(SLOW_LIBERTY) {
   read_liberty $file
@@ -6,13 +7,15 @@ read_sdc $::env(LAYOUT_SDC)
 set block [ord::get_db_block]
 set report [open $::env(CHECK_REPORT) w]
 puts $report "level [$block getName]"
+set spares [spare_cells $block]
+set spare_set [accepted_spares $spares]
 
 # Cells by threshold voltage, of those with a timing view: taps, fillers and decaps are left out, and
-# so are macros.
+# so are macros and spare cells.
 set kinds [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [dict exists $spare_set [$inst getName]]} continue
   if {[get_lib_cells -quiet */[$master getName]] eq ""} continue
   if {![regexp {_75t_([A-Z]+)$} [$master getName] -> flavour]} {
     error "[$master getName] names no threshold voltage"
@@ -50,9 +53,14 @@ proc gate_behind {pin} {
 
 set flops 0
 set gated 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property $cell ref_name]] || [[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $spare_set [get_full_name $cell]]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -63,6 +71,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 puts $report "flops $flops $gated"
+
+# spare cells that keep their rule, left out of the figures above, and those that break it
+if {[dict size $spares]} {
+  puts $report "spares [dict size $spare_set] $spare_flops"
+  write_spare_faults $report $spares
+}
 
 # hardened blocks placed here, each of whose clock pins counts as gated when a gate drives it
 foreach inst [$block getInsts] {

@@ -60,6 +60,112 @@ MACRO TIELOx1_ASAP7_75t_R
   END L
 END TIELOx1_ASAP7_75t_R
 
+MACRO NAND2xp33_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.216 BY 0.27 ;
+  SITE core ;
+  PIN A
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END NAND2xp33_ASAP7_75t_R
+
+MACRO NOR2xp33_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.216 BY 0.27 ;
+  SITE core ;
+  PIN A
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END NOR2xp33_ASAP7_75t_R
+
+MACRO AOI22xp33_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.324 BY 0.27 ;
+  SITE core ;
+  PIN A1
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A1
+  PIN A2
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A2
+  PIN B1
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B1
+  PIN B2
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B2
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END AOI22xp33_ASAP7_75t_R
+
+MACRO OAI22xp33_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.324 BY 0.27 ;
+  SITE core ;
+  PIN A1
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A1
+  PIN A2
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A2
+  PIN B1
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B1
+  PIN B2
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B2
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END OAI22xp33_ASAP7_75t_R
+
+MACRO XOR2xp5_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.486 BY 0.27 ;
+  SITE core ;
+  PIN A
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END XOR2xp5_ASAP7_75t_R
+
 MACRO ICGx1_ASAP7_75t_R
   CLASS CORE ;
   SIZE 1.08 BY 0.27 ;
