@@ -232,6 +232,7 @@ include check.mk
 include signoff.mk
 include flow/handoff/handoff.mk
 include eco.mk
+include spare_tile.mk
 
 clean-tile:
 	rm -rf $(TILE) $(TILE_SYNTH)

@@ -15,7 +15,7 @@ gds = "$tile/results/6_final.gds"
 [frozen]
 start = "build/scr_tile/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the fill cells were taken out for the spare cells and the fill step put new ones in the free sites after routing"
+reason = "the spare cells stand in sites whose fill was taken out, and the fill step filled the free sites again; no cell of release 1.1 is removed"
 except = [
 ]
 
