@@ -233,6 +233,8 @@ include signoff.mk
 include flow/handoff/handoff.mk
 include eco.mk
 include spare_tile.mk
+include spare_top.mk
+include flow/checks/spare_checks.mk
 
 clean-tile:
 	rm -rf $(TILE) $(TILE_SYNTH)

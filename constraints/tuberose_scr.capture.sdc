@@ -1,6 +1,6 @@
 # Capture between shifts: the tester holds scan_en low and test_mode high, pulses clk and hclk at the
 # shift frequency and may drive rst_n, which then reaches the core registers through the reset bypass.
-# The own flat timing check times this mode; the sign-off times function and shift.
+# Release 1.3's sign-off and the own flat timing check time this mode.
 set core_period 10000
 set ahb_period 10000
 set test_value 1

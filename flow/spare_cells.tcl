@@ -25,7 +25,7 @@ set spare::tie_master TIELOx1_ASAP7_75t_R
 
 # The gate takes its clock through a buffer of its own. An ICG's clock pin moves the registers below a
 # leaf by up to 2 ps at the slow corner, a buffer's input by about a quarter of that.
-set spare::clock_buffer_master BUFx2_ASAP7_75t_R
+set spare::clock_buffer_master [expr {[info exists ::env(SPARE_CLOCK_BUFFER)] ? $::env(SPARE_CLOCK_BUFFER) : "BUFx2_ASAP7_75t_R"}]
 
 proc spare::liberty { master_name } {
   variable liberty_cells

@@ -18,9 +18,55 @@ gds = "$top/6_final.gds"
 [frozen]
 start = "build/tuberose_scr_eco/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the fill cells were taken out for the spare cells and the repair, and the fill step put new ones in the free sites after routing"
+reason = "the restitch of release 1.2's flops left these buffers of its scan connections without a load, and the edit swept them"
+# begin generated swept cells: scripts/eco_frozen_except.py writes this part, do not edit it by hand
 except = [
+  "hold29985",
+  "hold30218",
+  "hold30270",
+  "hold31818",
+  "hold34192",
+  "hold34193",
+  "hold35893",
+  "hold35976",
+  "hold36834",
+  "hold36835",
+  "hold36836",
+  "hold36837",
+  "hold36841",
+  "load_slew36793",
+  "load_slew36795",
+  "load_slew36796",
+  "load_slew36797",
+  "load_slew36798",
+  "load_slew36801",
+  "load_slew36802",
+  "load_slew36803",
+  "load_slew36804",
+  "load_slew36805",
+  "load_slew36806",
+  "load_slew36807",
+  "load_slew36808",
+  "load_slew36809",
+  "load_slew36810",
+  "load_slew36811",
+  "load_slew36812",
+  "load_slew36813",
+  "load_slew36814",
+  "load_slew36815",
+  "load_slew36816",
+  "load_slew36817",
+  "load_slew36818",
+  "load_slew36819",
+  "load_slew36820",
+  "load_slew36821",
+  "load_slew36822",
+  "load_slew36823",
+  "load_slew36828",
+  "load_slew36829",
+  "load_slew36830",
 ]
+# end generated swept cells
 
 # the change's own targets
 [[goal]]
