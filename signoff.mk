@@ -1,10 +1,12 @@
 # The whole sign-off, outside CI: both levels rebuilt to GDS with their hand-off views, the sign-off
 # command at each level, the tile first because the top's run asks for the tile's pass, and the checks
 # that the command does not make, on the routed netlists and databases. Release 1.2's change of the
-# routed top follows, with its own sign-off configuration and the same checks on the changed top.
+# routed top and release 1.3's changes of the routed tile and top follow, each with its own sign-off
+# configuration and the same checks on the changed layouts.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES)
-SIGNOFF_PARTS = signoff-build signoff-tile signoff-top own-checks signoff-build-eco signoff-eco eco-own-checks
+SIGNOFF_PARTS = signoff-build signoff-tile signoff-top own-checks signoff-build-eco signoff-eco eco-own-checks \
+  signoff-build-spare signoff-tile-spare signoff-spare spare-own-checks
 # activity is no check: it simulates the routed netlists for the power check that follows it
 OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing clock-skew shares tile-utilization bump-sources \
   sram-enables reset-four-state activity power-ratios floorplan-check-top route-check-top
@@ -42,6 +44,17 @@ signoff-build-eco:
 # the change is what the chip takes next, so it is judged by the release bars
 signoff-eco:
 	$(SIGNOFF) run signoff/tuberose_scr_eco.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr_eco
+
+signoff-build-spare:
+	$(MAKE) --no-print-directory spare-tile spare-tile-views
+	$(MAKE) --no-print-directory spare-top spare-pictures spare-frozen-list
+
+# release 1.3 is what the chip takes next, so both its levels are judged by the release bars
+signoff-tile-spare:
+	$(SIGNOFF) run signoff/scr_tile_spare.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_tile_spare
+
+signoff-spare:
+	$(SIGNOFF) run signoff/tuberose_scr_spare.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr_spare
 
 # each own check runs even when an earlier one fails
 own-checks:

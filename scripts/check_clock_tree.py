@@ -14,6 +14,7 @@ FORMS = {
     "corner": [str],
     "sink": [str, str, int, float, float, None],
     "tile": [str, float, float, None],
+    "spare": [str, None],
 }
 
 
@@ -77,6 +78,8 @@ def main():
             return verdict("CLOCK TREE", ["the check could not run"])
         print(f"{corner}: {result['flops']} flops, {result['macros']} memory clock pins, "
               f"{len(records['tile'])} tiles")
+        if records["spare"]:
+            print(f"  {len(records['spare'])} spare flops left out, their gates never open")
         print(f"  insertion {result['insertion']:.1f} ps at {result['insertion_sink']}")
         print(f"  skew {result['skew']:.1f} ps, {result['skew_sinks'][0]} to {result['skew_sinks'][1]}")
         print(f"  latest tile clock pin {result['tile_pin']:.1f} ps, tile insertion {result['tile_insertion']:.1f} ps")

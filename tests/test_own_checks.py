@@ -146,6 +146,20 @@ def test_clock_tree_fails_on_a_port_register(tmp_path):
     assert status == 1 and "FAIL port registers of top" in output
 
 
+def test_clock_tree_leaves_spare_flops_out(tmp_path):
+    report = clock_report(tmp_path)
+    report.write_text(report.read_text() + "spare top spare_3_flop_0\nspare u_tile_0 u_tile_0/spare_1_flop_1\n")
+    status, output = run_script("check_clock_tree.py", report, clock_report(tmp_path, "fast"))
+    assert status == 0 and "2 spare flops left out" in output
+
+
+def test_clock_tree_fails_on_an_unclocked_flop(tmp_path):
+    report = clock_report(tmp_path)
+    report.write_text(report.read_text() + "sink top flop 0 inf inf u_hub.unclocked\n")
+    status, output = run_script("check_clock_tree.py", report, clock_report(tmp_path, "fast"))
+    assert status == 1 and "FAIL skew: inf ps" in output
+
+
 def test_clock_tree_fails_without_the_tile_clock(tmp_path):
     status, output = run_script("check_clock_tree.py", clock_report(tmp_path, tile_record=False))
     assert status == 1 and "could not run" in output

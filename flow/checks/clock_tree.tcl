@@ -38,13 +38,18 @@ foreach cell [concat [get_fanout -from [get_ports -filter "direction == input" {
   dict set port_cells [get_full_name $cell] 1
 }
 
-# flops, then the memories' clock pins; the kit's clock gates are no sinks
+# flops, then the memories' clock pins; the kit's clock gates are no sinks, and spare flops, whose gate
+# never opens, are listed apart
 foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property $cell ref_name]] || [get_property [get_property $cell liberty_cell] is_memory]} {
     continue
   }
   set name [get_full_name $cell]
+  if {[string match spare_* [lindex [split $name /] end]]} {
+    puts $report "spare [owner $name] $name"
+    continue
+  }
   puts $report [format "sink %s flop %d %.1f %.1f %s" [owner $name] [dict exists $port_cells $name] \
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $name]
 }
