@@ -12,7 +12,9 @@ came from a later reading of the plan. Nothing was simulated or laid out in
 either. The findings T1 to T4 came from the records and reports of release
 1.0. The findings K1 to K6 came from a reading of the plan's section on the
 seed override and of the job of release 1.2, with release 1.1's
-specification, RTL, Makefile and flow, before the change was made. The fixes
+specification, RTL, Makefile and flow, before the change was made. The
+findings M1 to M4 came from a reading of the plan's section on release 1.3
+(capture timing and spare cells) before that change was made. The fixes
 are in the specification (Tuberose-SCR specification) and the interface
 description (Tuberose-SCR interface).
 
@@ -21,7 +23,8 @@ floorplan and global route results are recorded in ``runs/``. The status
 column gives the state at release 1.1, from the clean build of commit
 518684c by ``make signoff`` (record Release 1.1 sign-off), and for K1 to K6
 at release 1.2, from the clean build of commit 1c64f7d (record Release 1.2
-change): covered where every
+change), and for M1 to M4 at the first pass of release 1.3 on the working
+build of commit e6dc70c (record Release 1.3, first pass): covered where every
 named test or run has passed, partly where a named check passes only in
 part, and open where a run has shown the case still failing.
 
@@ -392,4 +395,58 @@ part, and open where a run has shown the case still failing.
      - The frozen check's figures in the change's sign-off run.
      - covered: ``cells_moved`` 0, ``cells_resized`` 0, 143 cells added
        and 18 swept cells removed (run R-1c64f7d)
-
+   * - M1
+     - In capture ``rst_n`` counts from the mean clock arrival, so the first
+       stage of the core reset synchronizer, clocked 66.5 ps after it, is a
+       port register over the 30 ps bar, and a delay on its input cannot
+       move its clock or fit the function bound of +13.4 ps.
+     - serious
+     - The sign-off's timing and crossing groups ran in capture on release
+       1.2's top before any fix. They failed hold at that stage alone; the
+       sign-off's bar for port registers in capture is 5% of 10 ns, which
+       the stage met. The first pass moved the stage's clock and kept the
+       function bound (+17.5 ps on its path), but the early clock breaks the
+       block's skew of 100 ps (129.7 ps), so the next pass holds the stage's
+       input high in test mode instead.
+     - The first capture run's items and ``runs/release_1_3_capture_start.txt``;
+       sign-off of the release 1.3 top in capture and function; the own
+       checks ``capture-timing`` and ``clock-skew``.
+     - open: capture hold and the function bound pass on the first pass,
+       the skew fails
+   * - M2
+     - The chunk counters behind the reset bypass hold capture by +0.9 ps,
+       and a reroute of ``rst_n`` or a spare gate on their leaf turns them
+       negative.
+     - serious
+     - Every ``rst_n`` endpoint is listed from the first capture run and
+       timed before routing and on the final layout. A buffer ahead of the
+       bypass inputs delays every capture path from ``rst_n``, and spare
+       gates take no leaf of a port register, ``rst_n``'s endpoints
+       included.
+     - ``runs/release_1_3_capture_start.txt`` against
+       ``runs/release_1_3_capture_pass1.txt``; the flat capture check.
+     - covered on the first pass: every ``rst_n`` endpoint at +9.5 ps or
+       more in flat capture
+   * - M3
+     - A spare clock gate's pin on a port register's leaf takes the stream
+       port registers from 27.6 ps to about 31 ps off the mean, and the tile's
+       views go stale.
+     - serious
+     - Spare gates take no leaf of a port register and are fed through a
+       buffer of their own, and every register's clock arrival is compared
+       with the start before routing and on the final extraction. The spare
+       tile's LEF, GDS and Liberty are written from its routed database and
+       the top is timed with them.
+     - The own check ``spare-clock-change`` at both levels, ``clock-skew``'s
+       port registers, the spare tile's views.
+     - partly: tile 1.05 ps and port registers 27.1 ps, but 5.5 ps at the
+       top's final extraction, from the reroute of whole clock nets
+   * - M4
+     - The reset's crossing entry is limited to function, so nothing covers
+       ``rst_n`` reaching the core registers through the bypass in capture.
+     - minor
+     - A crossing entry of ``rst_n`` with modes ``capture`` and scheme
+       ``other``, with its reason, beside the reset entry of ``func``.
+     - The crossings check of the release 1.3 top in every mode.
+     - covered: crossings pass in capture on release 1.2's and on release
+       1.3's top

@@ -21,6 +21,28 @@ scr_tile,setup_slack_ns,0.041514
 scr_tile,synth_cells,10433
 scr_tile,timed_endpoints,10482
 scr_tile,wire_length_um,67900.1
+scr_tile-spare,bench_idle_end_ns,2424.5
+scr_tile-spare,bench_idle_start_ns,424.5
+scr_tile-spare,bench_read_cells_per_cycle,64
+scr_tile-spare,bench_read_end_ns,5614.5
+scr_tile-spare,bench_read_latency_cycles,4
+scr_tile-spare,bench_read_start_ns,3055.5
+scr_tile-spare,bench_workload_end_ns,4510.5
+scr_tile-spare,bench_workload_start_ns,1439.5
+scr_tile-spare,bench_write_cells_per_cycle,64
+scr_tile-spare,bench_write_latency_cycles,18
+scr_tile-spare,cell_area_um2,2047.05
+scr_tile-spare,core_area_um2,3583.88
+scr_tile-spare,die_area_um2,3776.95
+scr_tile-spare,excepted_endpoints,0
+scr_tile-spare,exceptions,1
+scr_tile-spare,hold_slack_ns,0.009322
+scr_tile-spare,period_ns,1
+scr_tile-spare,power_mw,9.57851
+scr_tile-spare,setup_slack_ns,0.041466
+scr_tile-spare,synth_cells,10433
+scr_tile-spare,timed_endpoints,15723
+scr_tile-spare,wire_length_um,68043.5
 tuberose_scr,bench_idle_end_ns,2424.5
 tuberose_scr,bench_idle_start_ns,424.5
 tuberose_scr,bench_read_cells_per_cycle,64

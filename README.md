@@ -106,7 +106,7 @@ taps, end caps, fillers, decaps, memories and tiles. The die outline is
 ## Building and testing
 
 The test command is `make check`. It runs the model's tests, the lock
-comparison, the testbench of both levels of release 1.1 and of the patched
+comparison (release 1.3's two configurations included), the testbench of both levels of release 1.1 and of the patched
 sources of release 1.2 through the `signoff` command (with coverage and
 mutants for release 1.2, whose patched RTL is the one that changes), the
 tile's flow through global placement, the equivalence check of that
@@ -121,7 +121,7 @@ floorplan target check and the tile's scan shift. CI calls it from
 | `make tile-views` | the tile's LEF and Liberty, one corner a session |
 | `make place-top`, `make top` | the top through detailed placement, or to GDS |
 | `make top-views` | the top's hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner |
-| `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports, and release 1.2's in `build/handoff/tuberose_scr-1.2/` |
+| `make handoff` | both levels handed over in `build/handoff/`: the views, LVS netlists, constraints that stand alone and their comparison with the project's own, pin orders and power reports, release 1.2's in `build/handoff/tuberose_scr-1.2/`, and release 1.3's in `build/handoff/release-1.3/` with the capture constraints and the spare cell lists |
 | `make eq-tile` | equivalence of the placed tile with its RTL |
 | `make eco-tile`, `make eco-top` | each level through its ECO stage on the routed database (part of `make tile` and `make top`) |
 | `make floorplan-check-top`, `make route-check-top` | floorplan targets of the placed top, east-west usage of the band zones at a first global route |
@@ -132,7 +132,10 @@ floorplan target check and the tile's scan shift. CI calls it from
 | `make eco-top` | release 1.2: the changed registers' cones found, the routed top of release 1.1 edited, repaired and routed, fill and final steps |
 | `make eco-own-checks`, `make eco-paths` | the own checks on the changed top, and the slack of the registers that the change touched on both layouts |
 | `make capture-checks` | after `make signoff`, capture between shifts timed flat on both routed tops (`make capture-timing` and `make eco-check-capture-timing` take one each); it fails at one endpoint, see Open work |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level and for the change (with `--release`), and the own checks on both routed tops |
+| `make spare-tile`, `make spare-tile-views` | release 1.3's tile: spare cells in release 1.1's routed tile, routed, filled and finished, and its views |
+| `make spare-top` | release 1.3's top: capture fix, restitch of release 1.2's flops and spare cells on release 1.2's routed top, repair and routing, fill and final steps |
+| `make spare-own-checks` | the own checks on release 1.3's top with the spare tile, capture timing and the clock-arrival change included (`make spare-check-NAME` runs one) |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, for the change of release 1.2 and for both levels of release 1.3 (the changes with `--release`), and the own checks on every routed top |
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
@@ -171,6 +174,22 @@ corners (record Hand-over).
 | `runs/` | run table, records and layout pictures |
 
 ## Open work
+
+- Release 1.3 (capture as a sign-off mode, spare cells at both levels, the
+  restitch of release 1.2's flops) is not released. Its first pass (record
+  Release 1.3, first pass) gave a spare tile that passes the whole sign-off
+  (8 clusters, 128 cells, no cell moved, clock arrivals within 1.1 ps of
+  release 1.1's) and a top whose capture hold passes (+9.5 ps flat at the
+  first stage of the core reset synchronizer, from -57.6 ps) with 40
+  clusters within 18.4 um of every register. The top misses four things:
+  the capture fix clocks that first stage 67 ps before every other register,
+  so the block's skew is 129.7 ps against the requirements' 100 ps; the
+  routing of the change moves other registers' clock arrivals by up to
+  5.5 ps against 2 ps; repair buffered two long spare clock feeds; and one
+  band zone gains 9 crossings against release 1.2's 8. `make signoff`
+  therefore fails in the own checks of release 1.3 until the next pass, which
+  holds the synchronizer's data input high in test mode by an RTL patch in
+  place of the clock move.
 
 - Six surviving mutants were argued unreachable from the top's ports
   rather than killed: tile 12 (bit 12 of a partial level count, which never
