@@ -223,4 +223,13 @@ Open
   east, where every nearer leaf clocks a port register, a memory or a tile.
   The spare nets need ``dont_touch`` and a shorter reach for their feeds.
 * Nothing of release 1.3 is handed over, and runs/signoff.csv holds the
-  spare tile's figures alone.
+  spare tile's figures alone. Of release 1.3's own checks, scan shift,
+  SRAM enables, four-state reset, activity and power ratios were not run on
+  the first pass.
+* Weaknesses found on the way: the repeater census reads no input driver, so
+  it cannot see an untied input of a spare buffer or inverter; the timer
+  drops the A to Y arc of XOR2xp5 at the fast corner (a warning of the
+  kit's Liberty), so a later change that uses a spare XOR2 through A is
+  untimed there; the restitch finds the reset synchronizer's first stage by
+  its name alone; and no test fails if the clock-feed rule of the own checks
+  stops asking that the gate the feed reaches be a spare cell.
