@@ -11,9 +11,8 @@ SPARE_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_T
   RESULTS_DIR=$(CURDIR)/$(SPARE_TILE_RESULTS) LOG_DIR=$(CURDIR)/$(SPARE_TILE)/logs \
   REPORTS_DIR=$(CURDIR)/$(SPARE_TILE_REPORTS) OBJECTS_DIR=$(CURDIR)/$(SPARE_TILE)/objects
 
-# Spares within 15 um of every register. A gate may stand up to 10 um from its cluster's point to
-# reach a clock net that its load moves least; the ICG's clock pin alone moves the registers below a
-# leaf by close to the 2 ps that the tile allows at the slow corner.
+# Spares within 15 um of every register. The buffer that feeds a cluster's gate may stand up to 10 um
+# from the cluster's point, beside the leaf whose registers its input moves least.
 SPARE_REACH = 15
 SPARE_GATE_SPAN = 10
 SPARE_CLOCK_RULES = leaf
