@@ -223,9 +223,16 @@ Open
   east, where every nearer leaf clocks a port register, a memory or a tile.
   The spare nets need ``dont_touch`` and a shorter reach for their feeds.
 * Nothing of release 1.3 is handed over, and runs/signoff.csv holds the
-  spare tile's figures alone. Of release 1.3's own checks, scan shift,
-  SRAM enables, four-state reset, activity and power ratios were not run on
-  the first pass.
+  spare tile's figures alone.
+* The other own checks of release 1.3 on the first pass: scan shift of the
+  spare tile (2 of 2 chains), SRAM enables (12 of 12), the four-state reset
+  and flat timing in every mode passed, and the simulation of the activity
+  ran. The chain trace of the top stops on the two buffered spare feeds, so
+  the top's scan shift did not run. The power ratios check refused its
+  reports: the sum over the parts of the top gives 0.2849 mW of sequential
+  power in the idle workload and the timer's report 0.3004 mW, with the
+  clock group off by about the same amount the other way, so the rule that
+  puts each cell in a group takes some spare cells apart from the timer.
 * Weaknesses found on the way: the repeater census reads no input driver, so
   it cannot see an untied input of a spare buffer or inverter; the timer
   drops the A to Y arc of XOR2xp5 at the fast corner (a warning of the
