@@ -228,11 +228,16 @@ Open
   spare tile (2 of 2 chains), SRAM enables (12 of 12), the four-state reset
   and flat timing in every mode passed, and the simulation of the activity
   ran. The chain trace of the top stops on the two buffered spare feeds, so
-  the top's scan shift did not run. The power ratios check refused its
-  reports: the sum over the parts of the top gives 0.2849 mW of sequential
-  power in the idle workload and the timer's report 0.3004 mW, with the
-  clock group off by about the same amount the other way, so the rule that
-  puts each cell in a group takes some spare cells apart from the timer.
+  the top's scan shift did not run. The power ratios check first refused
+  its reports: the sum over the parts of the top gave 0.2849 mW of
+  sequential power in the idle workload and the timer's report 0.3004 mW.
+  The difference, 0.0155 mW, was the 104 spare clock gates of both levels,
+  which the check's rule put among the clock cells while the timer, through
+  whose gates no clock passes, counts them sequential. With the rule
+  following the timer (``flow/checks/power.tcl``) the check passes: full
+  write 122.7 mW (release 1.2: 122.1), of which 108.7 mW standard cells,
+  idle 3.3% and read 12.0% of it (2.9% and 11.7%). The 40 spare clock
+  buffers of the top draw 0.41 mW of clock power in every workload.
 * Weaknesses found on the way: the repeater census reads no input driver, so
   it cannot see an untied input of a spare buffer or inverter; the timer
   drops the A to Y arc of XOR2xp5 at the fast corner (a warning of the

@@ -71,6 +71,11 @@ foreach instance [sta::network_leaf_instances] {
     foreach pin $outputs {
       if {![sta::is_clock $pin]} { set clock 0 }
     }
+    # a spare clock gate's enable is tied low, so no clock passes it, and the timer counts it sequential
+    if {$clock && [string match spare_* [lindex [split [get_full_name $instance] /] end]] \
+        && [get_property $library_cell is_sequential]} {
+      set clock 0
+    }
     if {$clock} {
       set group Clock
     } elseif {[get_property $library_cell is_sequential]} {

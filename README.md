@@ -186,9 +186,7 @@ corners (record Hand-over).
   so the block's skew is 129.7 ps against the requirements' 100 ps; the
   routing of the change moves other registers' clock arrivals by up to
   5.5 ps against 2 ps; repair buffered two long spare clock feeds; and one
-  band zone gains 9 crossings against release 1.2's 8. The power ratios
-  check also refuses its reports, because its grouping of the spare cells
-  differs from the timer's by 0.016 mW. `make signoff`
+  band zone gains 9 crossings against release 1.2's 8. `make signoff`
   therefore fails in the own checks of release 1.3 until the next pass, which
   holds the synchronizer's data input high in test mode by an RTL patch in
   place of the clock move.
