@@ -31,10 +31,11 @@ check-lock:
 	$(SIGNOFF) run signoff/tuberose_scr_spare.toml --only lock --out $(SIGNOFF_CI)/tuberose_scr_spare.lock
 
 # Release 1.1's RTL is frozen and its bench locked, so its coverage and mutants run in make signoff alone.
-# The patched sources of release 1.2 get every bench check here. The three runs go side by side.
-.PHONY: check-bench-tile check-bench-top check-bench-eco
-check-bench: eco-sources
-	$(MAKE) --no-print-directory -j 3 --output-sync=target check-bench-tile check-bench-top check-bench-eco
+# The patched sources of releases 1.2 and 1.3 get every bench check here. The four runs go side by side.
+.PHONY: check-bench-tile check-bench-top check-bench-eco check-bench-spare
+check-bench: eco-sources spare-sources
+	$(MAKE) --no-print-directory -j 4 --output-sync=target check-bench-tile check-bench-top check-bench-eco \
+	  check-bench-spare
 
 check-bench-tile:
 	$(SIGNOFF) run signoff/scr_tile.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(SIGNOFF_CI)/scr_tile
@@ -45,6 +46,10 @@ check-bench-top:
 check-bench-eco:
 	$(SIGNOFF) run signoff/tuberose_scr_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_CI)/tuberose_scr_eco
+
+check-bench-spare:
+	$(SIGNOFF) run signoff/tuberose_scr_spare.toml --only lock,design,bench,coverage,mutants -j $(SIDE_THREADS) \
+	  --out $(SIGNOFF_CI)/tuberose_scr_spare
 
 # global placement stops on an unconstrained endpoint, an unmatched name, an illegal macro or a loose supply
 check-place: global-place-tile

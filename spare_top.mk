@@ -1,3 +1,36 @@
+# release 1.3's sources: release 1.2's patched sources with the reset controller's capture fix on top
+SPARE_RTL = $(BUILD)/spare
+SPARE_SRC = $(SPARE_RTL)/src
+SPARE_PATCHES = $(sort $(wildcard eco/release-1.3/*.patch))
+$(eval $(call content_hashes,$(SPARE_RTL)/hash))
+spare_rtl_hashes = $(foreach file,$(1),$(SPARE_RTL)/hash/$(file).sha)
+
+.PHONY: spare-sources spare-synth
+spare-sources: $(SPARE_SRC)/applied
+
+$(SPARE_SRC)/applied: $(call spare_rtl_hashes,$(ECO_BASE_FILES) $(ECO_PATCHES) $(SPARE_PATCHES)) | $(ECO_SRC)/applied
+	rm -rf $(SPARE_SRC)
+	mkdir -p $(SPARE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(SPARE_SRC)/
+	for patch in $(SPARE_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(SPARE_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch; \
+	done
+	find $(SPARE_SRC) -name '*.rej' -o -name '*.orig' | { ! grep .; }
+	printf '%s\n' $(ECO_PATCHES) $(SPARE_PATCHES) > $@
+
+# synthesis of the patched top with release 1.2's settings and release 1.1's tile views, so that the two
+# netlists differ by the patch alone
+SPARE_SYNTH = $(SPARE_RTL)/synth
+SPARE_TOP_RTL = $(patsubst rtl/%,$(SPARE_SRC)/rtl/%,$(TOP_RTL))
+spare-synth: $(SPARE_SYNTH)/tuberose_scr.v
+
+$(SPARE_SYNTH)/tuberose_scr.v: $(SPARE_SRC)/applied $(call spare_rtl_hashes,$(TOP_SYNTH_SDC) flow/common.mk tools/tools.mk \
+  tools/synth.tcl $(TILE_VIEWS)/scr_tile_slow.lib $(TILE_VIEWS)/scr_tile.lef)
+	@echo "synthesis: tuberose_scr of release 1.3, log in $(SPARE_SYNTH)/synth.log"
+	@export SLOW_LIBERTY="$(TOP_SYNTH_LIBERTY)" CELL_LEF="$(TOP_SYNTH_LEF)"; \
+	  $(call synthesize,tuberose_scr,$(SPARE_SYNTH),constraints/tuberose_scr.func.sdc,$(SPARE_TOP_RTL))
+
 # release 1.3 at the top: capture fix, restitch and spare cells on release 1.2's routed top, timed with the
 # spare tile's views
 SPARE_TOP = $(BUILD)/tuberose_scr_spare

@@ -118,7 +118,8 @@ Port           Dir  Width  Description
 ``scan_en``    in   1      Scan shift enable. Low in functional operation.
 ``test_mode``  in   1      High in test. Bypasses the core reset synchronizer,
                            so that ``rst_n`` drives the core reset directly.
-                           Low in functional operation.
+                           From release 1.3 it also holds the synchronizer's
+                           input high. Low in functional operation.
 ``scan_in``    in   24     Scan chain inputs, allocated as below.
 ``scan_out``   out  24     Scan chain outputs, allocated as ``scan_in``.
 =============  ===  =====  ====================================================

@@ -455,6 +455,13 @@ longest chain sets a full load at 1,204 shift cycles.
 ``test_mode`` bypasses the core reset synchronizer so that ``rst_n``
 controls the core reset directly in test.
 
+From release 1.3 the synchronizer's data input is ``rst_n`` or
+``test_mode``, so its first stage loads a constant one at every capture in
+test mode. ``rst_n`` then reaches the core in test only through the bypass,
+and a capture with ``rst_n`` changing cannot race the first stage's clock.
+In releases 1.1 and 1.2 the first stage loads ``rst_n`` in test mode too,
+and patterns must keep ``rst_n`` steady at a capture or mask that flop.
+
 Scoring tile
 ============
 

@@ -1,16 +1,16 @@
 include = "signoff/tuberose_scr.limits.toml"
 name = "tuberose_scr-spare"
-design = "eco/design.json"
+design = "eco/release-1.3/design.json"
 
 # release 1.3: capture timing and spare cells, as a base-layer change of release 1.2's routed top, timed
-# with the spare tile's views. The function is release 1.2's, so the design and the synthesized netlist
-# are release 1.2's patched sources and their synthesis.
+# with the spare tile's views. The design is release 1.2's patched sources with the reset controller's
+# capture fix, and the synthesized netlist is theirs.
 [vars]
 top = "build/tuberose_scr_spare/results"
 tile = "build/scr_tile_spare"
 
 [files]
-synth = "build/eco/synth/tuberose_scr.v"
+synth = "build/spare/synth/tuberose_scr.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
 
