@@ -6,18 +6,19 @@ SPARE_TILE_START_REPORT = $(BUILD)/figures/utilization_start.txt
 SPARE_SIM = $(BUILD)/sim-spare
 SPARE_SCAN_SHIFT = $(BUILD)/scan_shift-spare
 SPARE_POWER = $(BUILD)/power-spare
+SPARE_BENCH = $(SPARE_SRC)/tb/scr_ref_pkg.sv $(SPARE_SRC)/tb/tuberose_scr_tb.sv
 
 # the spare layouts, release 1.1's reports that they are compared with, and the patched sources, all read
 # as they stand (see the ECO's own checks for why the hash lists are emptied too)
 SPARE_GIVEN = $(foreach kind,odb def v spef gds,$(SPARE_TOP_RESULTS)/6_final.$(kind) $(SPARE_TILE_RESULTS)/6_final.$(kind) \
   $(TOP_RESULTS)/6_final.$(kind)) $(BUILD)/scr_tile/reports/scan_chains.txt $(SPARE_TILE_VIEWS)/scr_tile.lef \
   $(foreach corner,$(TILE_VIEW_CORNERS),$(SPARE_TILE_VIEWS)/scr_tile_$(corner).lib) $(ECO_ROUTE_CHECK) \
-  $(ECO_SRC)/applied $(SPARE_TILE_START_REPORT)
+  $(ECO_SRC)/applied $(SPARE_SRC)/applied $(SPARE_TILE_START_REPORT)
 spare_keep = $(addprefix -o ,$(SPARE_GIVEN)) $(foreach name,$(filter %_hashes,$(.VARIABLES)),$(name)=)
 
 SPARE_OUTPUTS = $(SPARE_FIGURES) $(SPARE_SIM) $(SPARE_SCAN_SHIFT) $(SPARE_POWER)
 SPARE_GIVEN_STAMP = $(SPARE_TOP)/given.sha
-spare_given = sha256sum $(filter-out $(ECO_SRC)/applied $(SPARE_TILE_START_REPORT) \
+spare_given = sha256sum $(filter-out $(ECO_SRC)/applied $(SPARE_SRC)/applied $(SPARE_TILE_START_REPORT) \
   $(addprefix $(TOP_RESULTS)/6_final.,def v spef gds),$(SPARE_GIVEN))
 
 SPARE_SIGNOFF = $(SIGNOFF_OUT)/tuberose_scr_spare
@@ -26,14 +27,15 @@ SPARE_ROUTED = $(ROUTED) FIGURES=$(SPARE_FIGURES) SIM_OUT=$(SPARE_SIM) SCAN_SHIF
   TILE=$(SPARE_TILE) CHECK_TOP_NETLIST=$(SPARE_TOP_RESULTS)/6_final.v CHECK_TOP_SPEF=$(SPARE_TOP_RESULTS)/6_final.spef \
   SIM_TOP_NETLIST=$(SPARE_TOP_RESULTS)/6_final.v SIM_TILE_NETLIST=$(SPARE_TILE_RESULTS)/6_final.v \
   SCAN_TOP_NETLIST=$(SPARE_SCAN_SHIFT)/tuberose_scr_spare/6_final.v SCAN_TOP_CHAINS=$(SPARE_SCAN_SHIFT)/scan_chains.txt \
-  SCAN_TILE_CHAINS=$(SPARE_SCAN_SHIFT)/tile_chains.txt \
-  BENCH_FILES="$(ECO_BENCH)" TOP_RTL="$(ECO_TOP_RTL)" SIM_TESTS="$(ECO_SIM_TESTS)" \
+  SCAN_TILE_CHAINS=$(SPARE_SCAN_SHIFT)/tile_chains.txt SCAN_CAPTURE_TOP_DB=$(SPARE_TOP_RESULTS)/6_final.odb \
+  SCAN_CAPTURE_OUT=$(SPARE_SCAN_SHIFT)/capture \
+  BENCH_FILES="$(SPARE_BENCH)" TOP_RTL="$(SPARE_TOP_RTL)" SIM_TESTS="$(ECO_SIM_TESTS)" \
   SIM_RESET_TESTS="$(ECO_SIM_RESET_TESTS)" \
-  SIM_NETLIST_FILES='$$(SIM_CELLS) $$(SIM_MODELS) $(ECO_SRC)/rtl/scr_pkg.sv $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)' \
+  SIM_NETLIST_FILES='$$(SIM_CELLS) $$(SIM_MODELS) $(SPARE_SRC)/rtl/scr_pkg.sv $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)' \
   ACTIVITY=$(SPARE_SIM)/activity POWER_REPORTS=$(SPARE_POWER) POWER_TOP_SPEF=$(SPARE_SIGNOFF)/parasitics/TT.spef \
   POWER_TILE_SPEF=$(SPARE_TILE_SIGNOFF)/parasitics/TT.spef
 
-SPARE_OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing capture-timing clock-skew spare-shares \
+SPARE_OWN_CHECKS = scan-shift-tile scan-shift-top scan-capture-top flat-timing capture-timing clock-skew spare-shares \
   spare-tile-utilization spare-bump-sources sram-enables reset-four-state activity power-ratios \
   spare-floorplan-check-top spare-zone-crossings spare-clock-change
 
