@@ -45,3 +45,35 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SC
 	@mkdir -p $(SCAN_SHIFT)/cache
 	$(call scan_shift,-D SCAN_TOP $(SCAN_TB) $(wildcard rtl/models/*.sv) $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) \
 	  $(SCAN_CELLS),$(SCAN_TOP_CHAINS),$(SCAN_SHIFT)/tuberose_scr.log)
+
+# capture of the core reset synchronizer's first stage in test mode, read back through its chain
+SCAN_CAPTURE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_CAPTURE_OUT ?= $(BUILD)/scan_capture
+SCAN_CAPTURE_TOP_NETLIST ?= $(SCAN_CAPTURE_OUT)/tuberose_scr.v
+SCAN_CAPTURE_TILE_NETLIST ?= $(SCAN_SHIFT)/scr_tile/6_final.v
+SCAN_CAPTURE_ORDER = $(SCAN_CAPTURE_OUT)/chain_order.txt
+SCAN_CAPTURE_TB = tb/scan/capture_tb.sv
+SCAN_CAPTURE_TIMEOUT = 600
+
+.PHONY: scan-capture-top
+
+# the folder's files are made again when another database is named
+$(SCAN_CAPTURE_OUT)/top_db.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(SCAN_CAPTURE_TOP_DB)) | cmp -s - $@ || echo $(abspath $(SCAN_CAPTURE_TOP_DB)) > $@
+
+$(SCAN_CAPTURE_OUT)/tuberose_scr.v: $(SCAN_CAPTURE_TOP_DB) $(SCAN_CAPTURE_OUT)/top_db.txt tb/scan/netlist.tcl
+	LAYOUT_DB=$< NETLIST=$@ $(layout_script) tb/scan/netlist.tcl > $(@:.v=.log)
+
+$(SCAN_CAPTURE_ORDER): $(SCAN_CAPTURE_TOP_DB) $(SCAN_CAPTURE_OUT)/top_db.txt tb/scan/chain_order.tcl
+	LAYOUT_DB=$< CHAIN_ORDER=$@.tmp $(layout_script) tb/scan/chain_order.tcl > $(@:.txt=.log)
+	mv $@.tmp $@
+
+scan-capture-top: $(SCAN_CAPTURE_ORDER) $(SCAN_CAPTURE_TOP_NETLIST) $(SCAN_CAPTURE_TILE_NETLIST) $(SCAN_CELLS) \
+  $(SCAN_CAPTURE_TB)
+	@mkdir -p $(SCAN_CAPTURE_OUT)/cache
+	timeout $(SCAN_CAPTURE_TIMEOUT) $(POPPY) sim -nospecify --top scan_capture_tb --seed $(SCAN_SEED) \
+	  --threads $(SIDE_THREADS) --cache $(SCAN_CAPTURE_OUT)/cache $(SCAN_CAPTURE_TB) $(wildcard rtl/models/*.sv) \
+	  $(SCAN_CAPTURE_TOP_NETLIST) $(SCAN_CAPTURE_TILE_NETLIST) $(SCAN_CELLS) +chain_order=$(SCAN_CAPTURE_ORDER) \
+	  2>&1 | tee $(SCAN_CAPTURE_OUT)/capture.log && grep -q '^capture: PASS$$' $(SCAN_CAPTURE_OUT)/capture.log \
+	  || { echo "FAIL scan capture: see $(SCAN_CAPTURE_OUT)/capture.log (wrong capture, stop or timeout)"; false; }
