@@ -46,6 +46,7 @@ signoff-eco:
 	$(SIGNOFF) run signoff/tuberose_scr_eco.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tuberose_scr_eco
 
 signoff-build-spare:
+	$(MAKE) --no-print-directory spare-sources spare-synth
 	$(MAKE) --no-print-directory spare-tile spare-tile-views
 	$(MAKE) --no-print-directory spare-top spare-pictures spare-frozen-list
 

@@ -44,12 +44,13 @@ SPARE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TO
   RESULTS_DIR=$(CURDIR)/$(SPARE_TOP_RESULTS) LOG_DIR=$(CURDIR)/$(SPARE_TOP)/logs \
   REPORTS_DIR=$(CURDIR)/$(SPARE_TOP_REPORTS) OBJECTS_DIR=$(CURDIR)/$(SPARE_TOP)/objects \
   TILE_VIEW_DIR=$(CURDIR)/$(SPARE_TILE_VIEWS)
-SPARE_TOP_SCRIPTS = flow/tuberose_scr/spare_edit.tcl flow/tuberose_scr/spare_restitch.tcl flow/spare_cells.tcl
+SPARE_TOP_SCRIPTS = flow/tuberose_scr/spare_edit.tcl flow/tuberose_scr/spare_restitch.tcl flow/spare_cells.tcl \
+  flow/tuberose_scr/outline.tcl
 
 # Spares within 25 um of every register, and off the leaves of port registers, rst_n's capture endpoints
 # included. The top's grid is finer than the reach, because the placer pushes clusters out of crowded
-# spots, and a gate's clock buffer may stand up to 80 um off its cluster where no open net is nearer.
-SPARE_TOP_SETTINGS = SPARE_REACH=25 SPARE_GRID_REACH=20 SPARE_GATE_SPAN=150 SPARE_CLOCK_RULES=leaf SPARE_CLOCK_BUFFER=BUFx4_ASAP7_75t_R \
+# spots, and a gate's clock buffer may stand up to 100 um off its cluster where no open net is nearer.
+SPARE_TOP_SETTINGS = SPARE_REACH=25 SPARE_GRID_REACH=20 SPARE_GATE_SPAN=150 SPARE_CLOCK_RULES='leaf above' SPARE_CLOCK_BUFFER=BUFx4_ASAP7_75t_R \
   SPARE_FREE_PORTS='scan_* test_mode' SPARE_KEEP_REGISTERS= SPARE_TIE_LOADS=15 SPARE_ARRIVAL_LIMIT=2
 
 .PHONY: spare-edit spare-route spare-top
@@ -64,9 +65,9 @@ $(SPARE_TOP_RESULTS)/7_1_edit.odb: $(call spare_top_hashes,$(SPARE_TOP_START) $(
 	cuts="$(eco_zone_cuts)"; test $$(echo $$cuts | wc -w) -eq $(words $(ECO_ZONES))
 	cp $(SPARE_TOP_START) $(SPARE_TOP_RESULTS)/7_0_start.odb
 	cp $(ECO_RESULTS)/7_0_start.sdc $(SPARE_TOP_RESULTS)/7_0_start.sdc
-	SPARE_RELEASE_CELLS=$(CURDIR)/$(ECO_RESULTS)/7_1_edit.cells SPARE_CAPTURE_LEVELS=4 SPARE_CAPTURE_BUFFER=BUFx2_ASAP7_75t_SL \
+	SPARE_RELEASE_CELLS=$(CURDIR)/$(ECO_RESULTS)/7_1_edit.cells SPARE_SYNC_GATE=OR2x2_ASAP7_75t_SL \
 	  SPARE_BYPASS_DELAY=BUFx2_ASAP7_75t_R \
-	  SPARE_ZONE_CUTS="$(eco_zone_cuts)" $(SPARE_TOP_SETTINGS) \
+	  SPARE_ZONE_CUTS="$(eco_zone_cuts)" SPARE_CLOCK_CUTS="$(eco_zone_cuts)" $(SPARE_TOP_SETTINGS) \
 	  $(SPARE_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/spare_edit.tcl RUN_LOG_NAME_STEM=7_1_edit
 
 # capture hold at the reset's endpoints on the edit, before routing
@@ -90,14 +91,14 @@ $(SPARE_TOP_REPORTS)/6_final_capture.txt: $(call spare_top_hashes,$(SPARE_TOP_RE
 	  CAPTURE_REPORT=$(CURDIR)/$@ $(SPARE_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/spare_capture.tcl \
 	  RUN_LOG_NAME_STEM=6_final_capture
 
-# Repair and routing take release 1.2's stage as they are. The spare cells stay out of its list of new
-# cells, so that repair holds them as it holds every old cell.
+# Repair and routing as release 1.2's stage, except that edited clock nets keep their wires. The spare
+# cells stay out of its list of new cells, so that repair holds them as it holds every old cell.
 $(SPARE_TOP_RESULTS)/7_3_route.odb: $(call spare_top_hashes,$(SPARE_TOP_RESULTS)/7_1_edit.odb $(SPARE_TOP_REPORTS)/7_1_capture.txt \
   $(TOP_ROUTE_SETTINGS) $(TOP_FUNC_SDC) $(SPARE_TILE_VIEWS)/scr_tile.lef $(SPARE_TILE_VIEWS)/scr_tile_slow.lib \
-  $(SPARE_TILE_VIEWS)/scr_tile_fast.lib flow/tuberose_scr/eco_route.tcl)
+  $(SPARE_TILE_VIEWS)/scr_tile_fast.lib flow/tuberose_scr/spare_route.tcl)
 	grep -v '^spare_' $(SPARE_TOP_RESULTS)/7_1_edit.cells > $(SPARE_TOP_RESULTS)/7_1_repair.cells || true
 	ECO_TOUCHED=$(CURDIR)/$(SPARE_TOP_RESULTS)/7_1_edit.nets ECO_NEW_CELLS=$(CURDIR)/$(SPARE_TOP_RESULTS)/7_1_repair.cells \
-	  $(SPARE_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/eco_route.tcl RUN_LOG_NAME_STEM=7_3_route
+	  $(SPARE_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/spare_route.tcl RUN_LOG_NAME_STEM=7_3_route
 
 $(SPARE_TOP_RESULTS)/6_1_fill.odb: $(call spare_top_hashes,$(SPARE_TOP_RESULTS)/7_3_route.odb $(TOP_ROUTE_SETTINGS))
 	cp $(SPARE_TOP_RESULTS)/7_3_route.odb $(SPARE_TOP_RESULTS)/5_route.odb
@@ -110,8 +111,7 @@ $(SPARE_TOP_RESULTS)/6_final.odb: $(call spare_top_hashes,$(SPARE_TOP_RESULTS)/6
 $(addprefix $(SPARE_TOP_RESULTS)/6_final.,def v spef gds): $(SPARE_TOP_RESULTS)/6_final.odb
 	test -s $@
 
-# every register's clock arrival on the final extraction against release 1.2's, with the first stage of the
-# core reset synchronizer, which the capture fix moves on purpose, left out
+# every register's clock arrival on the final extraction against release 1.2's
 SPARE_TOP_CLOCK = $(SPARE_TOP)/clock
 spare_top_clock_run = $(SPARE_TOP_ORFS) LOG_DIR=$(CURDIR)/$(SPARE_TOP_CLOCK)/logs \
   OBJECTS_DIR=$(CURDIR)/$(SPARE_TOP_CLOCK)/objects REPORTS_DIR=$(CURDIR)/$(SPARE_TOP_CLOCK)/reports \
@@ -127,7 +127,7 @@ $(SPARE_TOP_REPORTS)/clock_change.txt: $(SPARE_TOP_CLOCK)/release.arrivals $(cal
   $(SPARE_TOP_RESULTS)/6_final.odb $(SPARE_TOP_RESULTS)/6_final.spef flow/spare_cells.tcl flow/spare_clock.tcl)
 	SPARE_ARRIVALS=$(CURDIR)/$(SPARE_TOP_CLOCK)/spare.arrivals SPARE_ARRIVALS_REFERENCE=$(CURDIR)/$< \
 	  SPARE_CLOCK_REPORT=$(CURDIR)/$(SPARE_TOP_CLOCK)/clock_change.txt SPARE_ARRIVAL_LIMIT=2 \
-	  SPARE_ARRIVALS_EXCEPT='u_reset_ctrl.u_sync.meta$$_DFF_P_' $(spare_top_clock_run) RUN_LOG_NAME_STEM=spare
+	  $(spare_top_clock_run) RUN_LOG_NAME_STEM=spare
 	cp $(SPARE_TOP_CLOCK)/clock_change.txt $@
 
 # pictures of both levels with the spares and the top's other new cells picked out

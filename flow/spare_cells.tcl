@@ -7,6 +7,7 @@ namespace eval spare {
   variable leaves {}
   variable root_of {}
   variable steps 0
+  variable cuts {}
 }
 
 # one cluster: name, master and count of each kind
@@ -565,7 +566,7 @@ proc spare::clock_candidates { cluster rules reach span ports keep } {
         set inst [$iterm getInst]
         lassign [spare::center $inst] px py
         set gap [expr {abs($px - $x) + abs($py - $y)}]
-        if {$gap > $span * $dbu} continue
+        if {$gap > $span * $dbu || [spare::crosses $px $py $x $y]} continue
         if {[$iterm isOutputSignal]} {
           lappend places [$inst getLocation]
         } elseif {$nearest eq "" || $gap < [lindex $nearest 0]} {
@@ -582,6 +583,19 @@ proc spare::clock_candidates { cluster rules reach span ports keep } {
   }
   }
   return $candidates
+}
+
+# Cuts that a gate's clock feed must not cross, each {x low high} in database units: a feed from (x1, y1)
+# to (x2, y2) crosses one when the cut's x lies between theirs and the feed's rows meet the cut's span.
+proc spare::crosses { x1 y1 x2 y2 } {
+  variable cuts
+  foreach cut $cuts {
+    lassign $cut x low high
+    if {$x > min($x1, $x2) && $x < max($x1, $x2) && max($y1, $y2) > $low && min($y1, $y2) < $high} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # The ICG's clock pin alone moves the registers below a leaf by about 2 ps at the tile's slow corner, so

@@ -35,46 +35,11 @@ set slack_start [spare::slacks $corners]
 
 remove_fillers
 
-# Capture fix. In capture rst_n is timed from the mean clock arrival, and the first stage of the core
-# reset synchronizer was clocked four buffers below its branch's upper net, late enough to miss hold. It
-# gets a clock buffer of its own on that net, beside the net's load, which takes the delay of three of
-# those buffers off its clock and loads the net by one buffer input. The function mode's bound on rst_n
-# ignores clock latency and stays as it was.
+# capture fix, as the reset controller's patch
 set first_stage [$block findInst {u_reset_ctrl.u_sync.meta$_DFF_P_}]
 if {$first_stage eq "NULL"} {
   utl::error FLW 90 "spare edit: no first stage of the core reset synchronizer"
 }
-set clock_pin [$first_stage findITerm CLK]
-set old_clock [$clock_pin getNet]
-set net $old_clock
-set climbed {}
-for {set level 0} {$level < $::env(SPARE_CAPTURE_LEVELS)} {incr level} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-    utl::error FLW 91 "spare edit: [$net getName] is not driven by a clock buffer"
-  }
-  set below_inst [$driver getInst]
-  lappend climbed [$below_inst getName]
-  set net [[$below_inst findITerm A] getNet]
-}
-set capture_clock $net
-set capture_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_CAPTURE_BUFFER)] \
-  eco_clkbuf_capture]
-set capture_net [odb::dbNet_create $block eco_clknet_capture]
-$capture_net setSigType CLOCK
-[$capture_buffer findITerm A] connect $net
-[$capture_buffer findITerm Y] connect $capture_net
-$clock_pin disconnect
-$clock_pin connect $capture_net
-$capture_buffer setOrient [$below_inst getOrient]
-$capture_buffer setLocation {*}[$below_inst getLocation]
-$capture_buffer setPlacementStatus PLACED
-spare::legalize [list $capture_buffer]
-global_connect
-lassign [spare::center $capture_buffer] x y
-puts $report [format "capture: %s clocked by %s (%s) at (%.2f, %.2f) um on %s, in place of %s below %s" \
-  [$first_stage getName] [$capture_buffer getName] $::env(SPARE_CAPTURE_BUFFER) [spare::microns $x] \
-  [spare::microns $y] [$net getName] [$old_clock getName] [join $climbed {, }]]
 
 # The registers that rst_n reaches through the reset bypass held capture by under a picosecond, and any
 # clock change around them turns that negative. A buffer ahead of the bypass inputs delays every capture
@@ -113,6 +78,39 @@ global_connect
 puts $report "capture: [$bypass_delay getName] ($::env(SPARE_BYPASS_DELAY)) ahead of\
   [join [lmap iterm $bypass_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
 
+# The first stage's data input becomes rst_n or test_mode. The gate stands beside the pin's input buffer
+# and takes the pin itself, because behind the buffer it left the function mode's bound on rst_n short.
+set input_buffer [[$reset_net getFirstOutput] getInst]
+set pin_net [[$input_buffer findITerm A] getNet]
+if {[$block findBTerm rst_n] eq "NULL" || [[$block findBTerm rst_n] getNet] ne $pin_net} {
+  utl::error FLW 94 "spare edit: [$input_buffer getName] is not the input buffer of rst_n"
+}
+set mode_net [[[[lindex $bypass_pins 0] getInst] findITerm A1] getNet]
+set sync_gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_SYNC_GATE)] eco_sync_mode]
+set sync_net [odb::dbNet_create $block eco_sync_d]
+[$sync_gate findITerm A] connect $pin_net
+[$sync_gate findITerm B] connect $mode_net
+[$sync_gate findITerm Y] connect $sync_net
+set data_pin [$first_stage findITerm D]
+set held_inst [$first_stage isDoNotTouch]
+$first_stage setDoNotTouch 0
+$reset_net setDoNotTouch 0
+$data_pin disconnect
+$data_pin connect $sync_net
+$first_stage setDoNotTouch $held_inst
+$reset_net setDoNotTouch $held_net
+$sync_net setDoNotTouch $held_net
+$sync_gate setDoNotTouch $held_net
+$sync_gate setOrient [$input_buffer getOrient]
+$sync_gate setLocation {*}[$input_buffer getLocation]
+$sync_gate setPlacementStatus PLACED
+spare::legalize [list $sync_gate]
+global_connect
+lassign [spare::center $sync_gate] x y
+puts $report [format "capture: %s (%s) at (%.2f, %.2f) um drives %s/D from %s and %s" [$sync_gate getName] \
+  $::env(SPARE_SYNC_GATE) [spare::microns $x] [spare::microns $y] [$first_stage getName] [$pin_net getName] \
+  [$mode_net getName]]
+
 # restitch of release 1.2's new flops
 set new_flops {}
 set handle [open $::env(SPARE_RELEASE_CELLS)]
@@ -133,28 +131,12 @@ set arrivals_before [spare::arrivals $registers $corners]
 # spares
 set keep [expr {[info exists ::env(SPARE_KEEP_REGISTERS)] ? $::env(SPARE_KEEP_REGISTERS) : {}}]
 
-# The registers below the capture buffer's net already moved with the capture fix, and a spare gate
-# above them would move them again, so no spare takes its clock there.
-proc registers_below { net } {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $spare::registers [$inst getName]]} {
-      lappend found [$inst getName]
-    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-      set next [spare::output_net $inst]
-      if {$next ne "NULL"} {
-        lappend found {*}[registers_below $next]
-      }
-    }
-  }
-  return $found
+# A gate's clock feed stays on its side of the band zones' worst cuts, which new nets should not cross.
+source [file join [file dirname [info script]] outline.tcl]
+foreach cut $::env(SPARE_CLOCK_CUTS) {
+  lappend spare::cuts [list [ord::microns_to_dbu $cut] [ord::microns_to_dbu $band_lo] [ord::microns_to_dbu $band_hi]]
 }
-foreach name [registers_below $capture_clock] {
-  lappend keep [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [lindex [dict get $spare::registers $name] 3]]
-}
-puts $report "spare gates kept off [llength [registers_below $capture_clock]] registers below [$capture_clock getName]"
+
 set sown [spare::sow $::env(SPARE_REACH) $::env(SPARE_GATE_SPAN) $::env(SPARE_CLOCK_RULES) $::env(SPARE_FREE_PORTS) \
   $keep $::env(SPARE_TIE_LOADS) $corners $arrivals_before $::env(SPARE_GRID_REACH)]
 set clusters [dict get $sown clusters]
@@ -165,17 +147,25 @@ spare::write_list $::env(RESULTS_DIR)/spare_cells.txt $clusters [dict get $sown 
 estimate_parasitics -placement
 set arrivals_after [spare::arrivals $registers $corners]
 set slack_after [spare::slacks $corners]
-set first_name [lindex [dict get $spare::registers [$first_stage getName]] 3]
 set changes {}
 foreach corner $corners {
-  set others [dict filter $arrivals_start script {key value} {
-    expr {[lindex $key 0] eq $corner && [lindex $key 1] ne $first_name}
-  }]
   foreach which {middle late} {
-    dict set changes "capture fix $corner $which" [spare::arrival_change $others \
-      [dict filter $arrivals_before key "$corner *"] $which]
+    dict set changes "capture fix $corner $which" [spare::arrival_change \
+      [dict filter $arrivals_start key "$corner *"] [dict filter $arrivals_before key "$corner *"] $which]
     dict set changes "spares $corner $which" [spare::arrival_change [dict filter $arrivals_before key "$corner *"] \
       [dict filter $arrivals_after key "$corner *"] $which]
+  }
+}
+
+# repair must not buffer the spares' own nets
+foreach cluster $clusters {
+  foreach inst [dict get $cluster cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+      }
+    }
   }
 }
 
