@@ -65,7 +65,8 @@ $(SPARE_TOP_RESULTS)/7_1_edit.odb: $(call spare_top_hashes,$(SPARE_TOP_START) $(
 	cuts="$(eco_zone_cuts)"; test $$(echo $$cuts | wc -w) -eq $(words $(ECO_ZONES))
 	cp $(SPARE_TOP_START) $(SPARE_TOP_RESULTS)/7_0_start.odb
 	cp $(ECO_RESULTS)/7_0_start.sdc $(SPARE_TOP_RESULTS)/7_0_start.sdc
-	SPARE_RELEASE_CELLS=$(CURDIR)/$(ECO_RESULTS)/7_1_edit.cells SPARE_SYNC_GATE=OR2x2_ASAP7_75t_SL \
+	SPARE_RELEASE_CELLS=$(CURDIR)/$(ECO_RESULTS)/7_1_edit.cells SPARE_SYNC_GATE=OR2x2_ASAP7_75t_SL SPARE_SYNC_BUFFER=BUFx2_ASAP7_75t_SL \
+	  SPARE_SYNC_FLOP=SDFHx2_ASAP7_75t_SL \
 	  SPARE_BYPASS_DELAY=BUFx2_ASAP7_75t_R \
 	  SPARE_ZONE_CUTS="$(eco_zone_cuts)" SPARE_CLOCK_CUTS="$(eco_zone_cuts)" $(SPARE_TOP_SETTINGS) \
 	  $(SPARE_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tuberose_scr/spare_edit.tcl RUN_LOG_NAME_STEM=7_1_edit

@@ -78,38 +78,51 @@ global_connect
 puts $report "capture: [$bypass_delay getName] ($::env(SPARE_BYPASS_DELAY)) ahead of\
   [join [lmap iterm $bypass_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
 
-# The first stage's data input becomes rst_n or test_mode. The gate stands beside the pin's input buffer
-# and takes the pin itself, because behind the buffer it left the function mode's bound on rst_n short.
+# The first stage's data input becomes rst_n or test_mode. The gate takes the pin through a buffer of its
+# own beside the pin's input buffer, because behind that shared buffer it left the function mode's bound
+# on rst_n short.
 set input_buffer [[$reset_net getFirstOutput] getInst]
 set pin_net [[$input_buffer findITerm A] getNet]
 if {[$block findBTerm rst_n] eq "NULL" || [[$block findBTerm rst_n] getNet] ne $pin_net} {
   utl::error FLW 94 "spare edit: [$input_buffer getName] is not the input buffer of rst_n"
 }
 set mode_net [[[[lindex $bypass_pins 0] getInst] findITerm A1] getNet]
+set sync_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_SYNC_BUFFER)] eco_sync_pin]
+set sync_pin_net [odb::dbNet_create $block eco_sync_rst_n]
+[$sync_buffer findITerm A] connect $pin_net
+[$sync_buffer findITerm Y] connect $sync_pin_net
 set sync_gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_SYNC_GATE)] eco_sync_mode]
 set sync_net [odb::dbNet_create $block eco_sync_d]
-[$sync_gate findITerm A] connect $pin_net
+[$sync_gate findITerm A] connect $sync_pin_net
 [$sync_gate findITerm B] connect $mode_net
 [$sync_gate findITerm Y] connect $sync_net
+# The bound leaves the buffer and the gate 50 ps with the first stage's setup time, so the stage takes
+# the faster flavor of its cell, whose setup is 8 ps shorter at the slow corner.
 set data_pin [$first_stage findITerm D]
 set held_inst [$first_stage isDoNotTouch]
 $first_stage setDoNotTouch 0
 $reset_net setDoNotTouch 0
 $data_pin disconnect
 $data_pin connect $sync_net
+set old_master [[$first_stage getMaster] getName]
+$first_stage swapMaster [[ord::get_db] findMaster $::env(SPARE_SYNC_FLOP)]
 $first_stage setDoNotTouch $held_inst
 $reset_net setDoNotTouch $held_net
-$sync_net setDoNotTouch $held_net
-$sync_gate setDoNotTouch $held_net
-$sync_gate setOrient [$input_buffer getOrient]
-$sync_gate setLocation {*}[$input_buffer getLocation]
-$sync_gate setPlacementStatus PLACED
-spare::legalize [list $sync_gate]
+foreach object [list $sync_net $sync_gate $sync_pin_net $sync_buffer] {
+  $object setDoNotTouch $held_net
+}
+foreach inst [list $sync_buffer $sync_gate] {
+  $inst setOrient [$input_buffer getOrient]
+  $inst setLocation {*}[$input_buffer getLocation]
+  $inst setPlacementStatus PLACED
+}
+spare::legalize [list $sync_buffer $sync_gate]
 global_connect
 lassign [spare::center $sync_gate] x y
-puts $report [format "capture: %s (%s) at (%.2f, %.2f) um drives %s/D from %s and %s" [$sync_gate getName] \
-  $::env(SPARE_SYNC_GATE) [spare::microns $x] [spare::microns $y] [$first_stage getName] [$pin_net getName] \
-  [$mode_net getName]]
+puts $report [format "capture: %s (%s) at (%.2f, %.2f) um drives %s/D from %s through %s (%s) and from %s" \
+  [$sync_gate getName] $::env(SPARE_SYNC_GATE) [spare::microns $x] [spare::microns $y] [$first_stage getName] \
+  [$pin_net getName] [$sync_buffer getName] $::env(SPARE_SYNC_BUFFER) [$mode_net getName]]
+puts $report "capture: [$first_stage getName] from $old_master to $::env(SPARE_SYNC_FLOP)"
 
 # restitch of release 1.2's new flops
 set new_flops {}
