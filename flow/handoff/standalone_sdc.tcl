@@ -44,7 +44,15 @@ proc sinks {clock} {
 # project's constraints. Its own arrival is used at
 # each corner and on each side (late for -max, early for -min), as the timer takes a reference pin.
 proc reference {clock} {
-  set pins [sinks $clock]
+  # A spare flop's clock gate is held off, so it has no arrival and stands for no mean. Any other
+  # register without an arrival stops the script.
+  set pins {}
+  foreach pin [sinks $clock] {
+    if {[string match spare_* [get_full_name $pin]] && [catch {arrival $pin [lindex $::corners 0] $clock}]} {
+      continue
+    }
+    lappend pins $pin
+  }
   set means {}
   set times {}
   foreach corner $::corners {
