@@ -23,8 +23,8 @@ floorplan and global route results are recorded in ``runs/``. The status
 column gives the state at release 1.1, from the clean build of commit
 518684c by ``make signoff`` (record Release 1.1 sign-off), and for K1 to K6
 at release 1.2, from the clean build of commit 1c64f7d (record Release 1.2
-change), and for M1 to M4 at the first pass of release 1.3 on the working
-build of commit e6dc70c (record Release 1.3, first pass): covered where every
+change), and for M1 to M4 at release 1.3, from the clean build of commit
+c19f961 (record Release 1.3): covered where every
 named test or run has passed, partly where a named check passes only in
 part, and open where a run has shown the case still failing.
 
@@ -406,13 +406,16 @@ part, and open where a run has shown the case still failing.
        sign-off's bar for port registers in capture is 5% of 10 ns, which
        the stage met. The first pass moved the stage's clock and kept the
        function bound (+17.5 ps on its path), but the early clock breaks the
-       block's skew of 100 ps (129.7 ps), so the next pass holds the stage's
-       input high in test mode instead.
+       block's skew of 100 ps (129.7 ps), so release 1.3 holds the stage's
+       input high in test mode instead, by a patch of the reset controller,
+       and the stage keeps its clock.
      - The first capture run's items and ``runs/release_1_3_capture_start.txt``;
        sign-off of the release 1.3 top in capture and function; the own
-       checks ``capture-timing`` and ``clock-skew``.
-     - open: capture hold and the function bound pass on the first pass,
-       the skew fails
+       checks ``capture-timing``, ``flat-timing``, ``clock-skew`` and the
+       netlist capture case ``scan-capture-top``.
+     - covered: capture hold +9.4 ps flat, the stage constant in capture,
+       skew 63.6 ps, the function bound ++4.6 ps flat, and the
+       netlist case captures 1 (0 on release 1.2's top)
    * - M2
      - The chunk counters behind the reset bypass hold capture by +0.9 ps,
        and a reroute of ``rst_n`` or a spare gate on their leaf turns them
@@ -425,8 +428,9 @@ part, and open where a run has shown the case still failing.
        included.
      - ``runs/release_1_3_capture_start.txt`` against
        ``runs/release_1_3_capture_pass1.txt``; the flat capture check.
-     - covered on the first pass: every ``rst_n`` endpoint at +9.5 ps or
-       more in flat capture
+     - covered: every ``rst_n`` endpoint at +29.3 ps or more at the top
+       (``runs/release_1_3_capture_release.txt``), +9.4 ps flat over all
+       capture paths
    * - M3
      - A spare clock gate's pin on a port register's leaf takes the stream
        port registers from 27.6 ps to about 31 ps off the mean, and the tile's
@@ -439,8 +443,9 @@ part, and open where a run has shown the case still failing.
        the top is timed with them.
      - The own check ``spare-clock-change`` at both levels, ``clock-skew``'s
        port registers, the spare tile's views.
-     - partly: tile 1.05 ps and port registers 27.1 ps, but 5.5 ps at the
-       top's final extraction, from the reroute of whole clock nets
+     - partly: tile 1.05 ps, top port registers 28.4 ps, but 3.14 ps at the
+       top's final extraction, where three spare gates share one net above
+       the leaves (four attempts, record Release 1.3)
    * - M4
      - The reset's crossing entry is limited to function, so nothing covers
        ``rst_n`` reaching the core registers through the bypass in capture.

@@ -307,19 +307,49 @@ chunk in flight. ``test_mode`` bypasses the core reset synchronizer so that
 ``rst_n`` drives the core reset directly in test. Both ports must be low in
 function mode and change only between core clock edges.
 
-The sign-off times function and scan shift, the specification's modes.
 Capture between shifts (``scan_en`` low, ``test_mode`` high, the clocks at
-the shift frequency, ``rst_n`` free with the test ports' budget) is timed
-by the own check ``make capture-timing`` (``make eco-check-capture-timing``
-for release 1.2), which ``make signoff`` leaves out. On both releases'
-routed tops it passes setup by 791.5 ps and fails hold at one endpoint by
-57.5 ps (release 1.1) and 57.6 ps (release 1.2), the first stage of the
-core reset synchronizer, which ``rst_n`` reaches through its input buffer
-alone (run R-15debbf, record Release 1.2 rebuilt, and capture timing).
-Until the top changes again, the patterns must not change ``rst_n`` within
-60 ps after a capture edge at the block's pin (change it with the other
-inputs at the start of the tester cycle), or must mask that flop. No test
-patterns or fault coverage were produced in this project.
+the shift frequency, ``rst_n`` free with the test ports' budget of 40% of
+the period late and 0 early) is a mode of release 1.3's sign-off at both
+levels, and its constraints are handed over as ``MODE`` ``capture``
+(``constraints/tuberose_scr.capture.sdc`` and
+``constraints/scr_tile.capture.sdc`` in the project). In release 1.3 the
+core reset synchronizer's first stage loads a constant one while
+``test_mode`` is high, so ``rst_n`` may change at any time of a capture
+cycle: capture passes hold by 9.4 ps and setup by 791.5 ps, flat
+over both levels (run R-c19f961, record Release 1.3).
+
+Releases 1.1 and 1.2 are timed in capture by the own check only (``make
+capture-timing``, ``make eco-check-capture-timing``). They pass setup by
+791.5 ps and fail hold by 57.5 ps (release 1.1) and 57.6 ps (release 1.2)
+at that first stage, which loads ``rst_n`` there (run R-15debbf, record
+Release 1.2 rebuilt, and capture timing). Patterns for those releases must
+not change ``rst_n`` within 60 ps after a capture edge at the block's pin,
+or must mask that flop. No test patterns or fault coverage were produced in
+this project.
+
+Spare cells
+===========
+
+Release 1.3 holds spare cells for changes in the metal layers: 8 clusters
+in each tile and 40 at the top, placed so that every register lies within
+15 um (tile) or 25 um (top) of a cluster. A cluster holds two scan flops
+(SDFHx1), a clock gate (ICGx1), two NAND2, two NOR2, two inverters, an
+AOI22, an OAI22, an XOR2 and a buffer, with every input tied low through
+the cluster's tie cells and every output open. The flops are clocked
+through the gate, whose enables are tied low, and are on no scan chain. The
+gate's clock comes through a buffer of the cluster (``spare_N_clkbuf_0``)
+from a clock leaf, or the net above the leaves, of the domain around it,
+never a leaf of a port register. Every spare cell but the flops is
+``dont_touch``, and their names start with ``spare_``.
+
+``spare_cells.txt`` in each level's hand-over folder lists every spare cell
+with its cell, its place in um and, for the clock buffers, the clock net it
+hangs on. A metal-only change cuts a spare's input from its tie net and
+connects it, and connects its output. A spare flop is used by raising the
+gate's enable (``spare_N_gate_0``, pins ``ENA`` and ``SE``) or by moving the
+flop's clock pin to the clock net of its neighbours. Note that the spare
+flops' scan inputs are tied, so a flop taken into use is not scanned unless
+the change stitches it into a chain.
 
 Power
 =====
@@ -403,10 +433,13 @@ Hand-off views
 ==============
 
 ``make handoff`` writes one folder a level under ``build/handoff/`` from the
-final routed databases, and release 1.2's views of both levels in
+final routed databases, release 1.2's views of both levels in
 ``build/handoff/tuberose_scr-1.2``, where the tile's files are release
-1.1's. The chip needs the top's folder, and the tile's
-folder for LVS and for timing the top flat.
+1.1's, and release 1.3's in ``build/handoff/release-1.3``, with the capture
+constraints and each level's ``spare_cells.txt``. The pins, pin order and
+outline of releases 1.2 and 1.3 are release 1.1's at both levels, so their
+LEF differs from release 1.1's only in the obstructions. The chip needs the
+top's folder, and the tile's folder for LVS and for timing the top flat.
 
 =========================================  ==================================================
 File                                       Contents
@@ -426,8 +459,10 @@ File                                       Contents
 ``tuberose_scr.shift.sdc``                 shift for a timing session of SS and FF together,
                                            with reference pins for the budgets
 ``tuberose_scr.MODE.CORNER.sdc``           the same for a session of one corner alone (MODE
-                                           ``func`` or ``shift``, CORNER ``slow``,
-                                           ``typical`` or ``fast``)
+                                           ``func`` or ``shift``, and ``capture`` in release
+                                           1.3, CORNER ``slow``, ``typical`` or ``fast``)
+``spare_cells.txt``                        release 1.3: every spare cell with its cell,
+                                           place and clock net
 ``pin_order.csv``                          signal pins by side in order, with layer,
                                            position and width
 ``pin_table.rst``                          the pin tables of both levels by interface
@@ -473,11 +508,15 @@ the floorplan check of the placed top 9 of 9. What stays open for the chip:
   power on top of the specification's rule (record Power).
 * The memories have no layout, so the chip's DRC and LVS see no devices in
   them, and the LVS netlists were not compared with the GDS here.
-* Capture misses hold by 57.5 ps (release 1.2: 57.6 ps) from ``rst_n`` to
-  the first stage of the core reset synchronizer; the patterns must keep
-  ``rst_n`` steady for 60 ps after a capture edge, or mask that flop, until
-  a delay cell is added there (record Release 1.2 rebuilt, and capture
-  timing). No test patterns or fault coverage were produced.
+* Releases 1.1 and 1.2 miss capture hold by 57.5 and 57.6 ps from ``rst_n``
+  to the first stage of the core reset synchronizer, so their patterns must
+  keep ``rst_n`` steady for 60 ps after a capture edge, or mask that flop.
+  Release 1.3 passes capture. No test patterns or fault coverage were
+  produced.
+* Release 1.3's spare gates moved the clock arrival of 28 read-path output
+  registers at the top by up to 3.1 ps at SS, against the change's own
+  limit of 2 ps; the sign-off's port register and skew checks pass with it
+  (record Release 1.3).
 * Top mutant 14 (tile clocks left running) survives the sign-off's mutant
   runs; it changes power only (record Closure).
 * Release 1.2's new flops join chains far from some of them, so the longest

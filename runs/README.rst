@@ -39,6 +39,8 @@ top change 1.2    1c64f7d  final (x)      +16.5 (iv)  0         +13.0 (iv)  n/r 
 top rebuild 1.2   15debbf  final (xi)     +16.5 (iv)  0         +13.0 (iv)  n/r        0    5,120
 tile spare 1.3    e6dc70c  final (xii)    +41.5 (iv)  0         +9.3 (iv)   n/r        0    2,047
 top spare 1.3     e6dc70c  final (xii)    +18.3 (iv)  0         +12.9 (iv)  n/r        0    5,194
+tile spare 1.3 r  c19f961  final (xiii)   +41.5 (iv)  0         +9.3 (iv)   n/r        0    2,047
+top spare 1.3 r   c19f961  final (xiii)   +7.7 (iv)   0         +13.2 (iv)  n/r        0    5,194
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -63,7 +65,8 @@ timing). (xii) the first pass of release 1.3 on the working build of run
 R-15debbf, spare cells in the tile and, at the top, the capture fix, the
 restitch and spare cells; both pass the sign-off, and the top misses the
 block's skew and three targets of the change (record Release 1.3, first
-pass).
+pass). (xiii) release 1.3 from a clean checkout, with the capture fix as a
+patch of the reset controller (record Release 1.3).
 n/r: not recorded.
 
 The candidate layouts of release 1.1, each built to GDS, are in the record
@@ -90,12 +93,13 @@ The records, one for each run that decided something:
 * Release 1.2 change
 * Release 1.2 rebuilt, and capture timing
 * Release 1.3, first pass
+* Release 1.3
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the
 routed top's is scaled to 1,100 pixels wide by ImageMagick's ``convert``.
 The picture of release 1.2's change marks the cells that it added, drawn by
 ``flow/tuberose_scr/eco_picture.tcl`` in ``make eco-picture`` and scaled the
-same way. The pictures of release 1.3's first pass mark the spare cells and
-the top's other new cells, drawn by the same script in ``make
+same way. The pictures of release 1.3 and its first pass mark the spare
+cells and the top's other new cells, drawn by the same script in ``make
 spare-pictures``; the top's is scaled to 1,400 pixels wide.

@@ -25,6 +25,23 @@ wrote release 1.2's views beside release 1.1's. The change added 143 cells
 (25 flops), removed 18 that drove nothing, moved and resized none of release
 1.1, and routed 874 of the 42,067 signal nets again.
 
+Release 1.3 makes capture between shifts a mode of the sign-off and adds
+spare cells to both levels, as a base-layer change of release 1.1's routed
+tile and release 1.2's routed top (configurations
+`signoff/scr_tile_spare.toml` and `signoff/tuberose_scr_spare.toml`). A
+patch of the reset controller in `eco/release-1.3/` holds the core reset
+synchronizer's input high in test mode, so capture passes hold with every
+clock where release 1.2 had it. Pins, outline, placement and the function in
+function mode are release 1.2's. It takes its figures from commit
+`c19f961` (run R-c19f961, record Release 1.3): `make signoff` on a clean checkout
+rebuilt releases 1.1, 1.2 and 1.3 and gave SIGNOFF PASS for all five
+configurations, the two of release 1.3 with `--release`, and every own check
+passed but one: the top's spare gates move some clock arrivals by up to
+3.14 ps against the change's own 2 ps (see Open work). `make handoff` wrote
+release 1.3's views in `build/handoff/release-1.3/`. The change added 666
+cells at the top (640 spares) and 128 in the tile, moved none, and routed
+1,245 and 66 signal nets again.
+
 Release 1.1 takes its figures from commit `518684c` (run R-518684c). A
 clean checkout of it was taken through `make signoff` in one invocation:
 both levels to GDS with the ECO stage, SIGNOFF PASS from the sign-off
@@ -45,16 +62,18 @@ fewer), 10% less standard-cell power at full write (5.3% less), and at most
 | 1.0 | `5d9f2b6` | Release 1.0 sign-off |
 | 1.1 | `518684c` | Release 1.1 sign-off, Recovery |
 | 1.2 | `1c64f7d` | Release 1.2 change |
+| 1.3 | `c19f961` | Release 1.3, Release 1.3 first pass |
 
 Each release builds from its commit with `make signoff` and `make handoff`.
-Release 1.2's commit also builds release 1.1, from which its change starts.
+Release 1.2's commit also builds release 1.1, from which its change starts,
+and release 1.3's builds releases 1.1 and 1.2.
 
 ## Targets and results
 
-Figures come from the clean build of commit `1c64f7d` (run R-1c64f7d,
-record Release 1.2 change): the top's from the changed top of release 1.2,
-with release 1.1's figure of run R-518684c in parentheses where it differs,
-and the tile's, which release 1.2 keeps, from the same run. Testbench
+Figures come from the clean build of commit `c19f961` (run R-c19f961,
+record Release 1.3): the top's from release 1.3's top, with release 1.2's
+figure of run R-1c64f7d in parentheses where it differs, and the tile's
+from release 1.3's spare tile, whose timing equals release 1.1's. Testbench
 figures come from the sign-off bench of the run, and power from the own
 power check.
 
@@ -65,32 +84,35 @@ power check.
 | Write latency, last beat in to first beat out | at most 20 cycles | 18 | sign-off bench, `+test=workload` |
 | Read latency | at most 6 cycles | 4 | sign-off bench, `+test=read` |
 | `wr_in_tready` after `rst_n` rises | at most 48 core cycles | 21 to 24 | four-state reset simulation, routed netlist |
-| Tile setup and hold slack | at least 0 | +41.5 ps at SS, +9.3 ps at FF | tile sign-off |
-| Top setup and hold slack | at least 0 | +16.5 ps at SS, +13.0 ps at FF (+16.6, +13.0) | sign-off of the change |
-| Flat timing of both levels | at least 0 | setup +13.4 ps (`rst_n`), hold +9.4 ps (+13.5, +9.4) | own check `flat-timing` |
-| Tile insertion delay | at most 350 ps | 249.8 ps | own check `clock-skew` |
-| Block insertion delay | at most 595 ps | 524.4 ps | own check `clock-skew` |
-| Skew over the block | at most 100 ps | 62.9 ps (63.0) | own check `clock-skew` |
-| Port registers from their level's mean arrival | at most 30 ps | top 27.6 ps (27.9), tiles 9.9 ps; sign-off 26.9 ps (27.1) and 9.2 ps | own check `clock-skew`, sign-off `clocks` |
-| Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.51%, tile 0.18% | sign-off `ir` (memories counted at view plus rule power) |
-| Idle standard-cell power | at most 15% of full write | 2.9% | own check `power-ratios` |
-| Full-rate read power | at most 25% of full write | 11.7% | own check `power-ratios` |
-| Full write power | reported | 122.1 mW (standard cells 108.1, memories 14.0 by the rule), 159.5 mW in the sign-off (122.0, 159.4) | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
-| Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares` |
+| Tile setup and hold slack | at least 0 | +41.5 ps at SS, +9.3 ps at FF, capture included | tile sign-off |
+| Top setup and hold slack | at least 0 | +7.7 ps at SS (`rst_n` to the synchronizer), +13.2 ps at FF, capture included (+16.5, +13.0) | sign-off of release 1.3 |
+| Flat timing of both levels | at least 0 | function setup +4.6 ps (`rst_n`), hold +9.4 ps (+13.4, +9.4); capture setup +791.5 ps, hold +9.4 ps (release 1.2: -57.6 ps) | own checks `flat-timing`, `capture-timing` |
+| Tile insertion delay | at most 350 ps | 250.6 ps (249.8) | own check `clock-skew` |
+| Block insertion delay | at most 595 ps | 525.3 ps (524.4) | own check `clock-skew` |
+| Skew over the block | at most 100 ps | 63.6 ps (62.9) | own check `clock-skew` |
+| Port registers from their level's mean arrival | at most 30 ps | top 28.4 ps (27.6), tiles 10.0 ps; sign-off 27.6 ps and 9.2 ps | own check `clock-skew`, sign-off `clocks` |
+| Static IR drop at the write power | top 1.8%, tile 0.6% (3% at 1.25 times that power, shared) | top 1.52% (1.51), tile 0.19% | sign-off `ir` (memories counted at view plus rule power) |
+| Idle standard-cell power | at most 15% of full write | 3.2% (2.9%) | own check `power-ratios` |
+| Full-rate read power | at most 25% of full write | 11.9% (11.7%) | own check `power-ratios` |
+| Full write power | reported | 122.6 mW (standard cells 108.6, memories 14.0 by the rule; 122.1), 160.0 mW in the sign-off (159.5) | own check `power-ratios`; the sign-off's figure adds the memories' view power to the rule |
+| Flops behind clock gates | at least 90% at each level | tile 99.3%, top 95.8% | own check `shares`, spares counted apart |
 | SLVT share | at most 35% at each level | tile 2.5%, top 9.2% | own check `shares` |
 | Tile utilization at start | 52% | 52.0% | own check `tile-utilization` |
 | Die area | tile at most 3,777 um2, top at most 87,572 um2 | 3,776.9 and 87,571.1 um2 | sign-off `goals` |
 | SRAM enables only on access | every macro, netlist simulation | 12 of 12 | own check `sram-enables` |
 | Control outputs known after each reset | none unknown | none unknown | own check `reset-four-state` |
-| Scan chains shift | every chain | 24 of 24 (tiles 2 each, top 8, whose clk chains hold 693 and 694 flops and hclk chain 132) | own check `scan-shift-top` |
-| East-west track usage per band zone | under 70% | 68.2%, 69.5%, 69.5% (neighbor state west and east, chunk buffers) in release 1.1's placed top; the change adds 12, 11 and 8 nets across their worst cuts against margins of 60, 15 and 14 | own checks `route-check-top`, `eco-zone-crossings` |
-| Floorplan of the top | every item | 9 of 9, macros facing their logic, on release 1.1's placed top and on the changed top's final DEF | own checks `floorplan-check-top`, `eco-floorplan-check-top` |
+| Scan chains shift | every chain | 24 of 24 (tiles 2 each, top 8, whose clk chains hold 691 to 703 flops and hclk chain 132) | own check `scan-shift-top` |
+| Capture in test mode | the synchronizer's first stage loads 1 with `rst_n` low | 1 (release 1.2: 0) | own check `scan-capture-top` |
+| East-west track usage per band zone | under 70% | 68.2%, 69.5%, 69.5% in release 1.1's placed top; release 1.3 adds 2, 4 and 2 nets across their worst cuts (release 1.2: 12, 11 and 8) against margins of 60, 15 and 14 | own checks `route-check-top`, `spare-zone-crossings` |
+| Floorplan of the top | every item | 10 of 10 on release 1.3's final DEF, spare cells included, with an ECO's chain tolerance of 2% (9 of 9 on release 1.1's placed top) | own checks `floorplan-check-top`, `spare-floorplan-check-top` |
 | Coverage of lines and branches | at least 90% | 99.5% and 98.1% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 20 of 20 on the patched RTL (28 and 20 on release 1.1's), tile 28 of 30 and 17 of 20 | sign-off `mutants` |
-| Cells | at most 1.5 times the planned 44,000 (tile) and 32,000 (top) of the sign-off limits; the specification estimates 22,000 and 16,000 | synthesized 10,433 (tile) and 16,518 (top, 16,513); placed 12,264 in each tile and 38,625 at the top (38,500), 136,737 in the block | sign-off `size` and `placement` |
-| Cells the change added | at most 400 | 143, of which 25 flops and 49 from repair | sign-off `frozen`, goal of the change |
-| Cells of release 1.1 moved by the change | at most 20, each listed | 0 (none resized either; 18 that drove nothing removed and listed) | sign-off `frozen`, goal of the change |
-| Nets the change routed again | at most 3% of 42,067 signal nets (1,262) | 874 | sign-off `frozen`, goal of the change |
+| Cells | at most 1.5 times the planned 44,000 (tile) and 32,000 (top) of the sign-off limits; the specification estimates 22,000 and 16,000 | synthesized 10,433 (tile) and 16,551 (top, 16,518); placed 39,247 at the top | sign-off `size` and `placement` |
+| Cells release 1.3 added | tile at most 250, top at most 800 | tile 128 (spares), top 666 (640 spares, 3 of the capture fix, 23 from repair) | sign-off `frozen`, goal of the change |
+| Cells moved by release 1.3 | at most 20 at each level, each listed | 0 at both levels; at the top the first stage resized to SLVT and 44 swept buffers listed | sign-off `frozen`, goal of the change |
+| Nets release 1.3 routed again | at most 3% of the signal nets: tile 436, top 1,265 | tile 66, top 1,245 | sign-off `frozen`, goal of the change |
+| Spare cells within reach of every register | tile 15 um, top 25 um | 13.4 and 18.4 um | spare edit reports |
+| Clock arrival change of existing registers | at most 2 ps at every corner | tile 1.05 ps; top 3.14 ps at SS, 1.89 ps at FF, missed (see Open work) | own check `spare-clock-change` |
 | Seed override | every chunk forced when `SEED_CTRL.force` is set, from its own context bank | the six seed cases pass on the patched RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim` |
 
 The RTL's logic in `rtl/` has not changed since commit `dda8745`: commit
@@ -107,8 +129,8 @@ taps, end caps, fillers, decaps, memories and tiles. The die outline is
 
 The test command is `make check`. It runs the model's tests, the lock
 comparison (release 1.3's two configurations included), the testbench of both levels of release 1.1 and of the patched
-sources of release 1.2 through the `signoff` command (with coverage and
-mutants for release 1.2, whose patched RTL is the one that changes), the
+sources of releases 1.2 and 1.3 through the `signoff` command (with coverage and
+mutants for the patched sources, whose RTL is the one that changes), the
 tile's flow through global placement, the equivalence check of that
 netlist against the RTL, the early constraint checks of both levels, the
 floorplan target check and the tile's scan shift. CI calls it from
@@ -131,10 +153,11 @@ floorplan target check and the tile's scan shift. CI calls it from
 | `make eco-sources`, `make eco-synth` | release 1.1's sources copied and patched with `eco/*.patch`, and the patched top synthesized |
 | `make eco-top` | release 1.2: the changed registers' cones found, the routed top of release 1.1 edited, repaired and routed, fill and final steps |
 | `make eco-own-checks`, `make eco-paths` | the own checks on the changed top, and the slack of the registers that the change touched on both layouts |
-| `make capture-checks` | after `make signoff`, capture between shifts timed flat on both routed tops (`make capture-timing` and `make eco-check-capture-timing` take one each); it fails at one endpoint, see Open work |
+| `make capture-checks` | after `make signoff`, capture between shifts timed flat on the routed tops of releases 1.1 and 1.2 (`make capture-timing` and `make eco-check-capture-timing` take one each); it fails at one endpoint, see Open work |
+| `make spare-sources`, `make spare-synth` | release 1.2's patched sources patched again with `eco/release-1.3/*.patch`, and that top synthesized |
 | `make spare-tile`, `make spare-tile-views` | release 1.3's tile: spare cells in release 1.1's routed tile, routed, filled and finished, and its views |
 | `make spare-top` | release 1.3's top: capture fix, restitch of release 1.2's flops and spare cells on release 1.2's routed top, repair and routing, fill and final steps |
-| `make spare-own-checks` | the own checks on release 1.3's top with the spare tile, capture timing and the clock-arrival change included (`make spare-check-NAME` runs one) |
+| `make spare-own-checks` | the own checks on release 1.3's top with the spare tile, capture timing, the netlist capture case (`scan-capture-top`) and the clock-arrival change included (`make spare-check-NAME` runs one) |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at each level, for the change of release 1.2 and for both levels of release 1.3 (the changes with `--release`), and the own checks on every routed top |
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -161,7 +184,7 @@ corners (record Hand-over).
 | Folder | Contents |
 |---|---|
 | `doc/` | the specification (plan.rst), the interface description, the design review table |
-| `eco/` | release 1.2's RTL and testbench patches, and its design description |
+| `eco/` | release 1.2's RTL and testbench patches and its design description, and release 1.3's reset controller patch and design description in `eco/release-1.3/` |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models |
 | `tb/` | the self-checking top-level testbench, the scan shift and netlist simulation benches |
 | `model/` | the bit-exact reference model in Python |
@@ -175,22 +198,15 @@ corners (record Hand-over).
 
 ## Open work
 
-- Release 1.3 (capture as a sign-off mode, spare cells at both levels, the
-  restitch of release 1.2's flops) is not released. Its first pass (record
-  Release 1.3, first pass) gave a spare tile that passes the whole sign-off
-  (8 clusters, 128 cells, no cell moved, clock arrivals within 1.1 ps of
-  release 1.1's) and a top whose capture hold passes (+9.5 ps flat at the
-  first stage of the core reset synchronizer, from -57.6 ps) with 40
-  clusters within 18.4 um of every register. The top misses four things:
-  the capture fix clocks that first stage 67 ps before every other register,
-  so the block's skew is 129.7 ps against the requirements' 100 ps; the
-  routing of the change moves other registers' clock arrivals by up to
-  5.5 ps against 2 ps; repair buffered two long spare clock feeds; and one
-  band zone gains 9 crossings against release 1.2's 8. `make signoff`
-  therefore fails in the own checks of release 1.3 until the next pass, which
-  holds the synchronizer's data input high in test mode by an RTL patch in
-  place of the clock move.
-
+- Release 1.3's spare gates move the clock arrival of 28 read-path output
+  registers at the top by up to 3.14 ps at SS (1.89 ps at FF) on the final
+  extraction, against the change's own limit of 2 ps, so the own check
+  `spare-clock-change` fails in `make signoff`. Three spare gates hang on
+  one net above the leaves, whose estimates gave 0.37 ps each. Four attempts
+  (5.49, 3.55, 3.14 and 6.82 ps) missed it, and the best layout was
+  released (record Release 1.3). The tile moves its registers by 1.05 ps.
+- Release 1.3 passes capture. Releases 1.1 and 1.2 are unchanged and still
+  miss capture hold at one endpoint, see below.
 - Six surviving mutants were argued unreachable from the top's ports
   rather than killed: tile 12 (bit 12 of a partial level count, which never
   exceeds 4,080), tile 24, 105 and 107 (settings sampled on every cycle,
@@ -203,15 +219,13 @@ corners (record Hand-over).
   The rule is now an assertion in the RTL, which fails on the mutant applied
   by hand, but the sign-off's mutant runs simulate the RTL without its
   assertions, so the mutant survives there (record Closure).
-- Capture between shifts, which is not a mode of the specification and
-  which make signoff leaves out, misses hold by 57.5 ps on release 1.1's
-  top and 57.6 ps on release 1.2's at one endpoint: `rst_n` to the first
-  stage of the core reset synchronizer, whose clock comes 66.5 ps after
-  the mean arrival that the port budget counts from (`make capture-timing`,
-  run R-15debbf, record Release 1.2 rebuilt, and capture timing). The fix,
-  a delay cell on that input, waits for the next change of the top; until
-  then the patterns keep `rst_n` steady for 60 ps after a capture edge or
-  mask that flop.
+- Capture between shifts misses hold by 57.5 ps on release 1.1's top and
+  57.6 ps on release 1.2's at one endpoint: `rst_n` to the first stage of
+  the core reset synchronizer, whose clock comes 66.5 ps after the mean
+  arrival that the port budget counts from (`make capture-timing`, run
+  R-15debbf, record Release 1.2 rebuilt, and capture timing). Release 1.3
+  fixes it; patterns for the earlier releases keep `rst_n` steady for 60 ps
+  after a capture edge or mask that flop.
 - Three aims of release 1.1 were missed and stand in tb/pending with their
   best figures (record Recovery), each after three attempts. The top has
   25,393 buffers and inverters outside its clock trees against 26,679 in
@@ -228,8 +242,20 @@ corners (record Hand-over).
   cuts about 1,800 signals cross 3,349 tracks, 53% to 54% before any via
   stack, and the record names what would lower that.
 - The pins are not held at fixed positions from one release to the next
-  (record Release 1.1 sign-off). Release 1.2 keeps release 1.1's pins, pin
-  order and outline, which its frozen check holds.
+  (record Release 1.1 sign-off). Releases 1.2 and 1.3 keep release 1.1's
+  pins, pin order and outline, which their frozen checks hold.
+- In release 1.3 the flat setup slack of the function mode falls to
+  +4.6 ps (release 1.2: +13.4 ps), at the same bound of `rst_n`, now
+  through the buffer and OR2 of the capture fix into the synchronizer's
+  first stage (record Release 1.3).
+- Weaknesses of release 1.3's own checks, found on the way and not fixed:
+  the repeater census reads no input driver, so it cannot see an untied
+  input of a spare buffer or inverter; the timer drops the A to Y arc of
+  XOR2xp5 at the fast corner, so a change that uses a spare XOR2 through A
+  is untimed there; the restitch and the netlist capture case find the
+  synchronizer's first stage by its name; the capture case tells inverting
+  repeaters by their cell names; and no test fails if the clock-feed rule
+  stops asking that the gate the feed reaches be a spare cell.
 - In the mutant run of release 1.2's patched RTL, mutant 107 (the snapshot
   load stuck at 1 for the new index alone) survived until the registers run
   got a case for it. Mutants 0 (a term of the skid buffer's admission
@@ -246,3 +272,4 @@ corners (record Hand-over).
   takes the rule alone (record Power).
 - The memories' timing views are typical only, so every path through an
   SRAM, and the memory power and IR drop, are estimates.
+- The LVS netlists of the hand-over are not compared with the GDS here.
