@@ -37,8 +37,9 @@ function mode are release 1.2's. It takes its figures from commit
 rebuilt releases 1.1, 1.2 and 1.3 and gave SIGNOFF PASS for all five
 configurations, the two of release 1.3 with `--release`, and every own check
 passed but one: the top's spare gates move some clock arrivals by up to
-3.14 ps against the change's own 2 ps (see Open work). `make handoff` wrote
-release 1.3's views in `build/handoff/release-1.3/`. The change added 666
+3.14 ps against the change's own 2 ps (see Open work). `make handoff`, with
+the hand-over script of commit `1a7a495`, wrote release 1.3's views in
+`build/handoff/release-1.3/`. The change added 666
 cells at the top (640 spares) and 128 in the tile, moved none, and routed
 1,245 and 66 signal nets again.
 
