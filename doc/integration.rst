@@ -128,7 +128,9 @@ Clocks
 Both clocks enter on the south edge and are buffered inside the block. They
 are asynchronous to each other and need no phase relation at the chip,
 because they meet only in the snapshot handshake, whose crossings are
-bounded to 1 ns in both directions.
+bounded to 1 ns in both directions. ``hclk`` may run slower than 400 MHz, or
+stop once the registers are set while ``rst_n`` stays high. The function is
+unchanged, and only the bounds that involve both clocks assume 400 MHz.
 
 =========  ===========  ===========  ===========================
 Clock      Function     Scan shift   Setup and hold uncertainty
@@ -271,8 +273,9 @@ Reset        Minimum length  At the pin                           Released
 
 The ports behave as follows after a reset, with ``hclk`` at 400 MHz.
 
-* Within 4 core cycles of ``rst_n`` falling, every stream TVALID and both
-  TREADY outputs are low.
+* From the fifth rising ``clk`` edge after ``rst_n`` falls (the sixth if the
+  fall is inside the first synchronizer stage's setup window), every stream
+  TVALID and both TREADY outputs are low.
 * ``rd_in_tready`` rises within 8 core cycles of ``rst_n`` rising.
 * ``wr_in_tready`` rises within 48 core cycles of the later of ``rst_n``
   and ``hresetn`` rising. The four-state reset simulation of the routed

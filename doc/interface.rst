@@ -25,6 +25,10 @@ Port         Dir  Width  Description
 ===========  ===  =====  ======================================================
 ``clk``      in   1      Core clock, 1.0 GHz.
 ``hclk``     in   1      AHB-Lite clock, 400 MHz, asynchronous to ``clk``.
+                         It may run slower, or stop once the registers are
+                         set while ``rst_n`` stays high. The function is
+                         unchanged, and only the bounds that involve both
+                         clocks assume 400 MHz.
 ``rst_n``    in   1      Core reset, active low. It is asynchronous at the pin
                          and synchronized inside. ``test_mode`` bypasses the
                          synchronizer.
@@ -133,7 +137,8 @@ Bits               Chains
 =================  ========================================
 
 Scan flops are inserted and stitched during layout. In the RTL, before
-insertion, ``scan_out`` reads 0.
+insertion, each tile passes ``scan_in[2t+1:2t]`` to ``scan_out[2t+1:2t]``,
+and ``scan_out[23:16]`` reads 0.
 
 TUSER
 =====
@@ -198,8 +203,14 @@ A head beat on ``wr_in`` starts one of four operations.
 ``kind``      Beats on wr_in  Beats on wr_out    ``wr_in_tready`` after the head
 ============  ==============  =================  ==============================
 0 data        64              64, tagged         high for beats 1 to 63
-1 save        1               1,024 state beats  low until the save ends
-2 restore     1,024           none               high for beats 1 to 1,023
+1 save        1               1,024 state beats  low until the save starts. A
+                                                 head beat is then taken and
+                                                 waits in the input stage until
+                                                 the save ends, and beats
+                                                 without head are taken and
+                                                 dropped.
+2 restore     1,024           none               low for at least one cycle,
+                                                 then high for beats 1 to 1,023
 3 clear       1               none               low for the 256 cycles of the
                                                  clear
 ============  ==============  =================  ==============================
@@ -224,9 +235,10 @@ Framing follows the specification, section Write framing. In addition:
 
 * beats dropped after a core reset, before the first head beat, do not set
   ``STATUS.frame_err``,
+* a dropped beat sets ``STATUS.frame_err`` at its transfer,
 * TLAST is ignored on save, restore and clear beats,
-* the 1,023 beats after a restore head are restore beats whatever their
-  TUSER, and ``kind`` and ``head`` are not decoded in them.
+* the 1,023 beats after a restore head are restore beats and must carry
+  ``head`` = 0, and ``kind`` is not decoded in them.
 
 Read stream
 -----------
@@ -247,7 +259,7 @@ Latency and bounds
 
 The latencies are fixed. Every chunk has the same write latency and every
 read beat the same read latency. The bounds that involve both clocks hold
-with ``clk`` at 1.0 GHz and ``hclk`` at 400 MHz, and the last two with both
+with ``clk`` at 1.0 GHz and ``hclk`` at 400 MHz, and the last three with both
 resets high.
 
 .. list-table::
@@ -273,15 +285,26 @@ resets high.
    * - ``rst_n`` rising to ``rd_in_tready`` rising
      - 8
      -
-   * - ``rst_n`` falling to every stream TVALID and both TREADY outputs low
-     - 4
+   * - ``rst_n`` falling to every stream TVALID and both TREADY outputs low,
+       counted in rising ``clk`` edges from the fall (one more if the fall is
+       inside the first synchronizer stage's setup window)
+     - 5
      -
-   * - The later of a save request's transfer and the last beat of the last
-       earlier write-back, to the save's first state beat
+   * - The later of a save request's transfer, the last beat of the last
+       earlier write-back or save, the last beat of an earlier restore and
+       the end of an earlier clear, to the save's first state beat
      - 20
      -
-   * - Data phase of a write to ``THRESH`` or ``WEIGHT`` to ``STATUS.busy``
-       reading 0
+   * - End of what a waiting head beat waits for (the last beat of a
+       write-back or save on ``wr_out``, the last restore beat on ``wr_in``,
+       the end of a clear) to its admission
+     - 8
+     -
+   * - Data phase of a write to ``THRESH``, ``WEIGHT`` or ``SEED_CTRL``, or
+       ``hresetn`` rising, to ``STATUS.busy`` reading 0
+     - 100
+     -
+   * - ``hresetn`` rising to the first capture
      - 100
      -
    * - A change in the core's status to its copy in ``STATUS``,
@@ -395,8 +418,9 @@ registers in its first round after the reset.
 
 While the core is in reset no round runs, and ``STATUS[3:1]``,
 ``WR_CHUNKS`` and ``RD_CHUNKS`` keep the values of the last capture before
-it. After ``hresetn`` they read 0 until the first capture, which brings
-back the core's values, because ``hresetn`` leaves the core untouched.
+it. After ``hresetn`` they read 0 until the first capture (see Latency and
+bounds), which brings back the core's values, because ``hresetn`` leaves
+the core untouched.
 
 Seed override
 -------------
@@ -447,9 +471,10 @@ Reset        Minimum length  Clears                      Keeps
 Both resets act synchronously inside, so ``clk`` must run during ``rst_n``
 and ``hclk`` during ``hresetn``.
 
-Within 4 core cycles of ``rst_n`` falling, every stream TVALID and both
-TREADY outputs are low, and they stay low until the release. A beat
-transferred or in flight in those cycles can leave or be lost. After
+From the fifth rising ``clk`` edge after ``rst_n`` falls (the sixth if the
+fall is inside the first synchronizer stage's setup window), every stream
+TVALID and both TREADY outputs are low, and they stay low until the
+release. A beat transferred or in flight before then can leave or be lost. After
 ``rst_n`` rises, ``rd_in_tready`` rises within 8 core cycles and
 ``wr_in_tready`` once the core holds a snapshot (see Latency and bounds).
 ``wr_out_tvalid`` and ``rd_out_tvalid`` stay low until a head beat has been
@@ -570,7 +595,9 @@ Save, restore and clear
      - The save waits until every earlier write-back has ended, and then
        presents its state beats.
    * - Beats that follow a save request
-     - They wait until the last state beat has been presented.
+     - A head beat after a save request waits until the last state beat has
+       been presented. Beats without head are taken and dropped while the
+       save runs, and set ``frame_err``.
    * - State beats and write-back beats on ``wr_out``
      - They never overlap, and leave in ``wr_in`` order.
    * - A restore or a clear while earlier chunks have not finished their
@@ -578,8 +605,8 @@ Save, restore and clear
      - It waits in the same way as a save.
    * - Data beats against a restore
      - The 1,023 beats after the restore head are taken as restore beats. A
-       head beat after them waits until the last restore word is written,
-       and is scored against the restored state.
+       head beat after them waits until the restore ends (see Latency and
+       bounds), and is scored against the restored state.
    * - A head beat after a clear
      - It waits until the clear ends, and is scored against all-zero state.
 
@@ -621,9 +648,10 @@ Reset cases
    * - ``rst_n`` during a save
      - The state beats stop without TLAST. The neighbor state is unchanged.
    * - ``rst_n`` during a restore
-     - Words written so far hold the restored values, and the rest keep
-       their old values. The remaining restore beats have no head and are
-       dropped. The state must be restored again or cleared.
+     - Every restore beat transferred before ``rst_n`` falls is written, and
+       later beats may or may not be. Words that are not written keep their
+       old values. The remaining restore beats have no head and are dropped.
+       The state must be restored again or cleared.
    * - ``rst_n`` during a clear
      - Only part of the state is cleared. The clear must be sent again.
    * - ``rst_n`` during a write-back

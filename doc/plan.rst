@@ -289,11 +289,11 @@ has finished its write-back, and then acts in stream order.
 Beat kind         Effect
 ================  ==========================================================
 Save request      1,024 state beats leave on ``wr_out`` with ``kind`` = 1,
-                  one a cycle, TLAST on the last. Other beats wait until the
-                  save ends.
+                  one a cycle, TLAST on the last. A head beat after it waits
+                  until the save ends.
 Restore           The head beat and the 1,023 beats after it are restore
-                  beats, accepted one a cycle. Beats of other kinds wait
-                  until the restore ends.
+                  beats, and the 1,023 beats after the head are accepted one
+                  a cycle. Beats of other kinds wait until the restore ends.
 Clear             Every neighbor-state word is set to zero in 256 cycles,
                   with ``wr_in_tready`` low.
 ================  ==========================================================
