@@ -1,6 +1,6 @@
-# Capture between shifts: the tester holds scan_en low and test_mode high, pulses clk and hclk at the
+# Capture between shifts: the tester holds scan_en low and test_mode high, pulses clk or hclk at the
 # shift frequency and may drive rst_n, which then reaches the core registers through the reset bypass.
-# Release 1.3's sign-off and the own flat timing check time this mode.
+# The sign-off of releases 1.3 and 1.4 and the own flat timing check time this mode.
 set core_period 10000
 set ahb_period 10000
 set test_value 1
@@ -14,3 +14,8 @@ source constraints/tuberose_scr.sdc
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports rst_n]
+# a capture cycle pulses clk or hclk, never both (Tuberose-SCR integration, Test), so a value that one clock
+# launches is taken by the other a whole capture cycle later at the earliest, never at the same edge: hold
+# between them is not checked, and setup keeps the bound of one core period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -95,7 +95,4 @@ if {!$test_value} {
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
 # the acknowledge and the configuration words back into the core, bounded alike
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
-# the clocks are asynchronous, so hold between them has no meaning
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# and none in the other direction
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# hold between clk and hclk: each mode's own file gives the cut and its reason

@@ -10,7 +10,7 @@ CHECK_TOP_STAGE ?= 3_5_place_dp
 check_top_routed = $(filter 6_final,$(CHECK_TOP_STAGE))
 CHECK_CLOCKS = $(if $(filter 1_% 2_% 3_%,$(CHECK_TOP_STAGE)),ideal,propagated)
 
-.PHONY: flat-timing capture-timing clock-skew power-ratios shares tile-utilization bump-sources
+.PHONY: flat-timing capture-timing clock-crossing clock-skew power-ratios shares tile-utilization bump-sources
 
 # $(call check_script,SCRIPT,REPORT)
 check_script = $(layout_script) $(CHECK_SCRIPTS)/$(1) > $(2:.txt=.log) 2>&1 || (tail -5 $(2:.txt=.log); false)
@@ -60,6 +60,16 @@ $(FIGURES)/flat_timing_%.txt: $(FLAT_INPUTS) constraints/tuberose_scr.%.sdc $(CH
 	@echo "flat timing, $* mode: log in $(@:.txt=.log)"
 	@$(flat_setup) FLAT_CORNERS="slow fast" FLAT_MODE=$* FLAT_SDC=constraints/tuberose_scr.$*.sdc CHECK_REPORT=$@ \
 	  $(call check_script,flat_timing.tcl,$@)
+
+# Paths between clk and hclk in the two test modes, under each mode's constraints and with its hold cuts
+# between the clocks taken out: a report for the run records, judged by nobody and not an own check
+clock-crossing: $(FIGURES)/clock_crossing_capture.txt $(FIGURES)/clock_crossing_shift.txt
+
+$(FIGURES)/clock_crossing_%.txt: $(FLAT_INPUTS) constraints/tuberose_scr.%.sdc $(CHECK_SCRIPTS)/clock_crossing.tcl
+	@mkdir -p $(@D)
+	@echo "clock crossing, $* mode: log in $(@:.txt=.log)"
+	@$(flat_setup) FLAT_CORNERS="slow fast" FLAT_MODE=$* FLAT_SDC=constraints/tuberose_scr.$*.sdc CHECK_REPORT=$@ \
+	  $(call check_script,clock_crossing.tcl,$@)
 
 # insertion and skew, one corner a session; the targets hold at the slow corner, the typical and fast are
 # reported for the integration notes (scripts/clock_table.py)
