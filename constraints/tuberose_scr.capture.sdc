@@ -14,8 +14,3 @@ source constraints/tuberose_scr.sdc
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports rst_n]
-# a capture cycle pulses clk or hclk, never both (Tuberose-SCR integration, Test), so a value that one clock
-# launches is taken by the other a whole capture cycle later at the earliest, never at the same edge: hold
-# between them is not checked, and setup keeps the bound of one core period
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -95,4 +95,8 @@ if {!$test_value} {
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
 # the acknowledge and the configuration words back into the core, bounded alike
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
-# hold between clk and hclk: each mode's own file gives the cut and its reason
+# hold between clk and hclk is not checked, for a reason in each mode: in function the clocks are
+# asynchronous, in shift every register takes its chain input and no chain crosses between the clocks, and
+# in capture a capture cycle pulses clk or hclk, never both (Tuberose-SCR integration, Test)
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
