@@ -416,8 +416,9 @@ part, and open where a run has shown the case still failing.
        sign-off of the release 1.3 top in capture and function; the own
        checks ``capture-timing``, ``flat-timing``, ``clock-skew`` and the
        netlist capture case ``scan-capture-top``.
-     - covered: capture hold +9.4 ps flat, the stage constant in capture,
-       skew 63.6 ps, the function bound ++4.6 ps flat, and the
+     - covered: capture hold +9.4 ps flat within each clock, the stage
+       constant in capture, skew 63.6 ps, the function bound +4.6 ps flat,
+       and the
        netlist case captures 1 (0 on release 1.2's top)
    * - M2
      - The chunk counters behind the reset bypass hold capture by +0.9 ps,

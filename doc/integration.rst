@@ -323,14 +323,24 @@ function mode and change only between core clock edges.
 
 Capture between shifts (``scan_en`` low, ``test_mode`` high, the clocks at
 the shift frequency, ``rst_n`` free with the test ports' budget of 40% of
-the period late and 0 early) is a mode of release 1.3's sign-off at both
-levels, and its constraints are handed over as ``MODE`` ``capture``
-(``constraints/tuberose_scr.capture.sdc`` and
-``constraints/scr_tile.capture.sdc`` in the project). In release 1.3 the
-core reset synchronizer's first stage loads a constant one while
-``test_mode`` is high, so ``rst_n`` may change at any time of a capture
-cycle: capture passes hold by 9.4 ps and setup by 791.5 ps, flat
-over both levels (run R-c19f961, record Release 1.3).
+the period late and 0 early) is a mode of the sign-off of releases 1.3 and
+1.4 at both levels, and its constraints are handed over as ``MODE``
+``capture`` (``constraints/tuberose_scr.capture.sdc`` and
+``constraints/scr_tile.capture.sdc`` in the project).
+
+A capture cycle must pulse ``clk`` or ``hclk``, never both. ``hclk`` reaches
+its registers about 300 ps before ``clk`` reaches its own, so at a common
+edge the 28 ``clk`` registers that take data from ``hclk`` (the first stage
+of the acknowledge synchronizer and the snapshot registers of ``THRESH``,
+``WEIGHT`` and ``SEED_CTRL``) would miss hold by up to 302.4 ps at SS and
+199.7 ps at FF. The capture constraints therefore leave hold between the two
+clocks untimed and bound setup between them to 1 ns.
+
+From release 1.3 the core reset synchronizer's first stage loads a constant
+one while ``test_mode`` is high, so ``rst_n`` may change at any time of a
+capture cycle. Flat over both levels, capture passes hold within each clock
+by 9.4 ps, and setup by 791.5 ps in release 1.3 and 655.6 ps in release 1.4
+(run R-6da045c, record Capture between the clocks).
 
 Releases 1.1 and 1.2 are timed in capture by the own check only (``make
 capture-timing``, ``make eco-check-capture-timing``). They pass setup by
@@ -543,7 +553,9 @@ the floorplan check of the placed top 9 of 9. What stays open for the chip:
 * Releases 1.1 and 1.2 miss capture hold by 57.5 and 57.6 ps from ``rst_n``
   to the first stage of the core reset synchronizer, so their patterns must
   keep ``rst_n`` steady for 60 ps after a capture edge, or mask that flop.
-  Release 1.3 passes capture. No test patterns or fault coverage were
+  Releases 1.3 and 1.4 pass capture. In every release a capture cycle must
+  pulse ``clk`` or ``hclk``, never both, because hold between the clocks is
+  not timed in capture (see Test). No test patterns or fault coverage were
   produced.
 * Release 1.3's spare gates moved the clock arrival of 28 read-path output
   registers at the top by up to 3.1 ps at SS, against the change's own

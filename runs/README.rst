@@ -43,6 +43,7 @@ tile spare 1.3 r  c19f961  final (xiii)   +41.5 (iv)  0         +9.3 (iv)   n/r 
 top spare 1.3 r   c19f961  final (xiii)   +7.7 (iv)   0         +13.2 (iv)  n/r        0    5,194
 top metal 1.4     bc0c06a  final (xiv)    +7.7 (iv)   0         +13.2 (iv)  n/r        0    5,194
 top metal 1.4 r   bda7bc5  final (xv)     +7.7 (iv)   0         +13.2 (iv)  n/r        0    5,194
+top metal 1.4 r2  6da045c  final (xvi)    +7.7 (iv)   0         +13.2 (iv)  n/r        0    5,194
 ================  =======  =============  ==========  ========  ==========  =========  ===  ============
 
 (i) ideal clocks. (ii) global route ended with overflow on 4 to 6 gcell
@@ -71,7 +72,10 @@ pass). (xiii) release 1.3 from a clean checkout, with the capture fix as a
 patch of the reset controller (record Release 1.3). (xiv) release 1.4, the
 metal-only change of release 1.3's top, on the working build: its record
 run wrote the figures of runs/signoff.csv (record Release 1.4). (xv) the
-same from a clean checkout in ``make signoff``.
+same from a clean checkout in ``make signoff``. (xvi) the same layouts
+rebuilt from a clean checkout with the hold cut between the clocks given a
+reason for each mode, every figure equal to the row above (record Capture
+between the clocks).
 n/r: not recorded.
 
 The candidate layouts of release 1.1, each built to GDS, are in the record
@@ -100,6 +104,7 @@ The records, one for each run that decided something:
 * Release 1.3, first pass
 * Release 1.3
 * Release 1.4
+* Capture between the clocks
 
 The pictures are drawn by ``flow/picture.tcl`` and
 ``flow/tuberose_scr/picture.tcl`` in ``make tile`` and ``make top``, and the

@@ -24,7 +24,12 @@ rebuilt releases 1.1 to 1.4 and gave SIGNOFF PASS with `--release` for the
 spare tile and release 1.4's top, and every own check of release 1.4
 passed, the clock arrival change of existing registers at 1.26 ps against
 the change's own 2 ps. The masks that change are M1, V1, M2, V2, M3, V3,
-M4, V4 and M5.
+M4, V4 and M5. Commit `6da045c` gives the constraints' cut of hold between
+`clk` and `hclk` a reason for each mode, among them the rule that a capture
+cycle pulses one of the two clocks (Tuberose-SCR integration, section
+Test). The layouts are unchanged, and a clean `make signoff` of that commit
+passed again with the same figures (run R-6da045c, record Capture between
+the clocks).
 
 ![Release 1.4's top with the used spare cells marked](runs/tuberose_scr_metal.png)
 
@@ -47,9 +52,9 @@ spare cells to both levels, as a base-layer change of release 1.1's routed
 tile and release 1.2's routed top (configurations
 `signoff/scr_tile_spare.toml` and `signoff/tuberose_scr_spare.toml`). A
 patch of the reset controller in `eco/release-1.3/` holds the core reset
-synchronizer's input high in test mode, so capture passes hold with every
-clock where release 1.2 had it. Pins, outline, placement and the function in
-function mode are release 1.2's. It takes its figures from commit
+synchronizer's input high in test mode, so capture passes hold within each
+clock with every clock arrival where release 1.2 had it. Pins, outline,
+placement and the function in function mode are release 1.2's. It takes its figures from commit
 `c19f961` (run R-c19f961, record Release 1.3): `make signoff` on a clean checkout
 rebuilt releases 1.1, 1.2 and 1.3 and gave SIGNOFF PASS for all five
 configurations, the two of release 1.3 with `--release`, and every own check
@@ -113,7 +118,7 @@ its figures.
 | `wr_in_tready` after `rst_n` rises | at most 48 core cycles | 21 to 24 | four-state reset simulation, routed netlist |
 | Tile setup and hold slack | at least 0 | +41.5 ps at SS, +9.3 ps at FF, capture included | tile sign-off |
 | Top setup and hold slack | at least 0 | +7.7 ps at SS (`rst_n` to the synchronizer), +13.2 ps at FF, capture included | sign-off of release 1.4 |
-| Flat timing of both levels | at least 0 | function setup +4.6 ps (`rst_n`), hold +9.4 ps; capture setup +655.6 ps (+791.5), hold +9.4 ps (release 1.2: -57.6 ps) | own checks `flat-timing`, `capture-timing` |
+| Flat timing of both levels | at least 0 | function setup +4.6 ps (`rst_n`), hold +9.4 ps; capture setup +655.6 ps (+791.5), hold +9.4 ps within each clock (release 1.2: -57.6 ps), hold between `clk` and `hclk` not timed in capture, where one clock is pulsed a capture cycle | own checks `flat-timing`, `capture-timing` |
 | Tile insertion delay | at most 350 ps | 250.6 ps | own check `clock-skew` |
 | Block insertion delay | at most 595 ps | 537.6 ps (525.3), the status copy | own check `clock-skew` |
 | Skew over the block | at most 100 ps | 75.9 ps (63.6), the status copy | own check `clock-skew` |
@@ -197,6 +202,7 @@ floorplan target check and the tile's scan shift. CI calls it from
 | `make metal-top` | release 1.4's top: the room of each spare cluster, the edit on release 1.3's final database with the new flops' pre-route timing, the changed nets routed with every other wire held, finishing and GDS without fill, and the layout comparison with release 1.3 (`make metal-edit`, `make metal-route` stop earlier) |
 | `make metal-pictures` | the picture of release 1.4's top with the used spares marked |
 | `make metal-frozen-trial` | a one-net trial edit with a wire on M6, which the frozen check of release 1.4's configuration must fail on that layer alone |
+| `make metal-check-clock-crossing`, `make spare-check-clock-crossing` | after `make signoff` and `make signoff-earlier`: a report of the paths between `clk` and `hclk` on the routed top of release 1.4 or 1.3 in capture and shift, under each mode's constraints and with the hold cut between the clocks taken out |
 | `make metal-own-checks` | the own checks on release 1.4's top with the used spares counted as design cells (`make metal-check-NAME` runs one) |
 | `make signoff` | releases 1.1 to 1.4 built from a clean checkout, then `signoff run --release` for the spare tile and release 1.4's top, and release 1.4's own checks |
 | `make signoff-earlier` | after `make signoff` on the same build: the sign-off runs and own checks of releases 1.1 to 1.3, as they were signed off |
@@ -261,8 +267,13 @@ corners (record Hand-over).
   one net above the leaves, whose estimates gave 0.37 ps each. Four attempts
   (5.49, 3.55, 3.14 and 6.82 ps) missed it, and the best layout was
   released (record Release 1.3). The tile moves its registers by 1.05 ps.
-- Release 1.3 passes capture. Releases 1.1 and 1.2 are unchanged and still
-  miss capture hold at one endpoint, see below.
+- Releases 1.3 and 1.4 pass capture. Capture is timed for patterns that
+  pulse `clk` or `hclk` in a capture cycle, never both, as the integration
+  notes require. Hold between the two clocks is not timed there. If both
+  clocks were pulsed at one edge, the 28 `clk` registers that take data
+  from `hclk` would miss hold by up to 302.4 ps at SS and 199.7 ps at FF
+  (record Capture between the clocks). Releases 1.1 and 1.2 are unchanged
+  and still miss capture hold at one endpoint, see below.
 - Six surviving mutants were argued unreachable from the top's ports
   rather than killed: tile 12 (bit 12 of a partial level count, which never
   exceeds 4,080), tile 24, 105 and 107 (settings sampled on every cycle,
