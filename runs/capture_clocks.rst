@@ -115,8 +115,15 @@ tile and top of release 1.1 (28 and 30 passed), release 1.2's top (31
 passed) and release 1.3's top (31 passed), each with its record check, and
 release 1.3's capture figures equal those of run R-c19f961: sign-off
 capture setup +794.2 ps at SS and hold +13.2 ps at FF, and the own check
-``capture-timing`` +791.5 ps and +9.4 ps. ``make spare-check-clock-crossing``
-gave the release 1.3 figures above. runs/capture_clocks_signoff.txt holds
+``capture-timing`` +791.5 ps and +9.4 ps. Every own check of releases 1.1
+to 1.3 passed but one, release 1.3's listed miss ``spare-clock-change``
+(3.138 ps at SS against 2 ps, as in run R-c19f961), so ``make
+signoff-earlier`` ended with an error after 8,744 s. ``make
+handoff-earlier`` then wrote releases 1.1 to 1.3 (425 s): every GDS check
+and standalone constraint check passed, release 1.3's top with 90 equal
+figures, capture included, and its capture files carry the cut with its
+reasons.
+``make spare-check-clock-crossing`` gave the release 1.3 figures above. runs/capture_clocks_signoff.txt holds
 the verdict lines, the capture items and the crossing report of the run.
 
 Not run or not checked: no test patterns were generated, so no pattern was
